@@ -276,3 +276,52 @@ first global placement. Every clock gate is an ``ICGx1_ASAP7_75t_L`` whose test
 enable is driven by ``scan_en``, so in the shift mode (100 MHz) every register
 shifts on ``clk``, the control registers included. The chains invert, because
 the scan flip-flop has only an inverted output.
+
+Timing budgets
+--------------
+
+The core clock has 1000 ps at SS. Setup uncertainty takes 30 ps and the 5% on-chip
+variation derate about 45 ps of a typical path, which leaves about 920 ps for
+clock-to-output, logic and setup in each stage. The control clock has 2000 ps, and
+paths between ``clk`` and ``ctl_clk`` have one core cycle, because every
+``ctl_clk`` edge is a ``clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside the block
+     - What is left inside
+     - How the design meets it
+   * - ``s_axis_*`` inputs
+     - 400 ps
+     - about 570 ps
+     - registered at once in the input stage, with no logic in front
+   * - ``s_axis_tready``
+     - 400 ps
+     - about 570 ps
+     - straight from a register
+   * - ``m_axis_*`` outputs
+     - 500 ps
+     - about 470 ps
+     - straight from the queue's head registers
+   * - ``m_axis_tready``
+     - 500 ps
+     - about 470 ps
+     - feeds only the queue's read side and the pop register
+   * - ``s_axil_*``
+     - 1100 ps
+     - about 870 ps of the 2000 ps control cycle
+     - one address decode and the register write enables
+   * - SRAM read
+     - 218 ps access (typical view, 240 ps with the 10% derate)
+     - about 680 ps for the wire and the read register's setup
+     - read register placed beside the macro, in its channel
+
+The matrix was the tightest stage of the plan. Three 12 x 12 products and their
+sum need about 36 partial-product rows, which do not fit one cycle, so the products
+are registered in carry-save form at the first matrix edge and summed, rounded and
+clamped at the second.
+
+The block is flat, so there is no hierarchy to time flat, and every figure of the
+sign-off timing is the whole block's.

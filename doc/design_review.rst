@@ -1,0 +1,121 @@
+Borbalo-CCM design review
+=========================
+
+The plan of Borbalo-CCM was reviewed before any design work by reviewers who
+had not written it. They worked concrete cases through the plan and reported
+each fault that they could show with a failing case. A second reading of the
+plan and the statement of work added R10 and R11. Every row below was accepted,
+and the specification carries its fix. The last column names the testbench run
+(``+test=NAME`` of the top-level testbench) or the flow run that covers the
+case. The run records in ``runs/`` give their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Both resets held from power-up and released together. With the phase
+       register held by the core reset, ``ctl_clk`` had no edge during reset, the
+       control domain never took its synchronous reset, and the AXI4-Lite
+       outputs and the loader stayed unknown. ``rst_n`` alone also froze
+       ``ctl_clk_out`` in the middle of a transfer.
+     - Either reset alone leaves ``ctl_clk`` running at 500 MHz. The control
+       reset is synchronized on ``clk`` and stretched, so the control registers
+       take their reset on the first ``ctl_clk`` edges after a joint release
+       (see R10 for the clock during a joint reset).
+     - RUN_RESET_BOTH, RUN_RESET_CORE, RUN_RESET_CTL, four-state reset simulation
+   * - R2
+     - high
+     - ``LANES`` = 9, latency 17, output always ready. A queue of 19 entries
+       returns each credit after 20 cycles, so the input runs at 95% of the
+       pixel rate, below the 98% target.
+     - The queue holds ceil((L + 3) / cycles per pixel) entries, 20 at nine lanes
+       and 11 below, and the pop-to-ready path is part of the specification.
+     - RUN_WORKLOAD (rate figure), RUN_BACKPRESSURE
+   * - R3
+     - high
+     - ``LANES`` = 5. Phase 2's z result was written at edge 14, the edge at
+       which the collect stage was to take both phases, so coefficients 5 to 8
+       of every pixel were wrong.
+     - Phase 1 is held at edge 14 and phase 2 joins it at 15. The latency is 18
+       cycles below nine lanes and 17 at nine.
+     - every run, bit-exact against the model; RUN_WORKLOAD (latency figure)
+   * - R4
+     - medium
+     - Frames back to back with the engine disabled between them. The shadow
+       registers changed when the new ``tuser`` pixel was accepted, while up to
+       16 pixels of the previous frame were still in the pipeline.
+     - The configuration is captured at ``tuser`` and loaded into each stage's
+       own copy when the ``tuser`` pixel reaches that stage. The enable travels
+       in the delay line.
+     - RUN_FRAMES
+   * - R5
+     - medium
+     - Word 5 of node A, then words 1 and 2 of node B, sent without waiting for
+       A's response. The bank was written after B's words had replaced A's
+       staged coefficients. A control reset in the same window wrote zeros.
+     - The committed node is copied into a core-domain commit register, no
+       write is accepted until the response is sent, and a committing word is
+       not accepted while the core is in reset.
+     - RUN_COMMIT_ORDER
+   * - R6
+     - medium
+     - ``LANES`` = 5 with one-cycle gaps. A valid register gated by the incoming
+       valid passed a pixel twice, one gated by its own valid never left 0, and
+       unknown gate enables at power-up kept pointers and the credit count from
+       resetting.
+     - Only data registers are gated. Valid bits, pointers, the credit count,
+       counters and the phase register are never gated.
+     - four-state reset simulation; RUN_WORKLOAD and RUN_BACKPRESSURE with gaps
+   * - R7
+     - medium
+     - Row count 15 in a 4-bit field made a pixel read row 14, an aliased or
+       unwritten word. A luma count of 15 wrapped the address to another node.
+       Counts of 0 or 1 made the last cell negative.
+     - Legal ranges (2 to 16 columns, 2 to 12 rows, 2 to 10 luma nodes, shifts 0
+       to 11). Writes saturate, and the model applies the same rule.
+     - RUN_REGISTERS
+   * - R8
+     - medium
+     - The first matrix stage held three 12 x 12 products and their sum, about
+       36 partial-product rows, estimated near 1,080 ps against 1,000 ps.
+     - Products are registered in carry-save form at the first matrix edge. The
+       sum, final add, round, clamp and bypass follow at the second.
+     - placed timing at SS (run record of the first placement)
+   * - R9
+     - medium
+     - Registers over the 32-load limit that the plan had not duplicated: the
+       synchronized ``rst_n`` (about 86 loads), the phase select at five lanes
+       (96 multiplexer selects per channel) and the bypass select (36
+       multiplexers).
+     - Each synchronized reset is registered into copies of at most 32 loads,
+       the phase select is copied per lane and the bypass select per colour.
+     - register fanout count after placement, with the WNS before and after
+       each duplication
+   * - R10
+     - high
+     - Both resets asserted. The plan forced the clock gate open, so
+       ``ctl_clk`` and ``ctl_clk_out`` pulsed every 1 ns while the limits time
+       them at 2 ns. Fabric logic on ``ctl_clk_out`` and reset paths timed at
+       2 ns could capture wrong values as the forcing started or ended.
+     - The gate is never forced open. The phase register is cleared and held
+       while both resets are asserted, so ``ctl_clk`` stops low and never runs
+       faster than 500 MHz. Unlike a phase register that keeps toggling, this
+       also gives it a known value in a four-state simulation.
+     - RUN_RESET_BOTH (clock period monitor); four-state reset simulation
+   * - R11
+     - high
+     - ``rst_n`` alone asserted between the acceptance of a committing word and
+       its SRAM write. The pipeline reset cancelled the write slot, the SRAM was
+       never written, ``s_axil_bvalid`` never rose and no further write was
+       accepted.
+     - The commit register and its pending flag are kept through ``rst_n``. A
+       cancelled write slot is sent again after the release, and the response
+       follows the write.
+     - RUN_COMMIT_ORDER (core reset inside the commit window)
