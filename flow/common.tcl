@@ -1,0 +1,162 @@
+# Shared stage procedures
+
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+set_thread_count $threads
+file mkdir $layout_dir
+
+# Stop the stage, so that make stops too
+proc stop_flow {message} {
+  puts "FLOW ERROR: $message"
+  exit 1
+}
+
+proc stage_file {name extension} {
+  return [file join $::layout_dir $name.$extension]
+}
+
+# Read the constraints, and stop on any object that they name and the design lacks
+proc read_constraints {} {
+  if {![file exists $::sdc_file]} {
+    stop_flow "constraints $::sdc_file not found"
+  }
+  tee -variable ::sdc_log [list read_sdc $::sdc_file]
+  set misses [regexp -all -line -inline {.*(?:not found|matched nothing|no match|does nothing).*} $::sdc_log]
+  if {[llength $misses] > 0} {
+    stop_flow "constraints name objects that the design lacks:\n[join $misses \n]"
+  }
+}
+
+# Check the constraints, and stop on any endpoint that they leave untimed
+proc check_constraints {file} {
+  tee -variable ::setup_log -quiet {check_setup -verbose}
+  set out [open $file w]
+  puts $out $::setup_log
+  close $out
+  set warnings [regexp -all -line -inline {^Warning: .*} $::setup_log]
+  foreach line $warnings {
+    puts $line
+  }
+  if {[regexp {unconstrained endpoint|no clock|unclocked} $::setup_log]} {
+    stop_flow "constraints leave endpoints untimed, listed in $file"
+  }
+  puts "check_setup: [llength $warnings] warnings, listed in $file"
+}
+
+# Read the slow corner
+proc read_views {} {
+  foreach file $::liberty_files {
+    read_liberty $file
+  }
+}
+
+# Set wire values, routing layers and barred cells
+proc set_layer_values {} {
+  source [file join $::platform_dir setRC.tcl]
+  # Give M8 and M9 the extraction rules' resistance, since the platform leaves them without and the drop analysis stops.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+}
+
+# Open the database of an earlier stage, with its views and constraints
+proc open_stage {name} {
+  set file [stage_file $name odb]
+  if {![file exists $file]} {
+    stop_flow "$file not found: run the earlier stage first"
+  }
+  read_views
+  read_db $file
+  read_constraints
+  set_layer_values
+}
+
+# Save the stage for the next one, and as DEF for other tools
+proc save_stage {name} {
+  write_db [stage_file $name odb]
+  write_def [stage_file $name def]
+  puts "saved [stage_file $name odb] and [stage_file $name def]"
+}
+
+# Convert between microns and database units
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Find the macros by their master
+proc find_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::macro_master} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+# Take the bank number from a macro's flat name, whatever escaping the netlist uses
+proc bank_of {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  if {![regexp {g_bank\[(\d+)\]\.u_bank[./]u_ram$} $name -> bank]} {
+    stop_flow "macro [$inst getName] is not a bank's u_ram"
+  }
+  return $bank
+}
+
+# Stop on a macro outside the core, off the manufacturing grid, off the M4 tracks or on another macro
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [find_macros]
+  if {[llength $macros] != 8} {
+    stop_flow "found [llength $macros] $::macro_master macros, expected 8"
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[lsearch {FIRM LOCKED COVER} [$inst getPlacementStatus]] < 0} {
+      stop_flow "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
+        [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+      stop_flow "[$inst getName] lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      stop_flow "[$inst getName] is off the manufacturing grid"
+    }
+    # The first M4 pin sits 0.060 um above the macro's edge, on a track 0.012 um above a multiple of 0.048 um.
+    if {([$box yMin] + [dbu 0.060] - [dbu 0.012]) % [dbu 0.048] != 0} {
+      stop_flow "[$inst getName] pins miss the M4 tracks"
+    }
+    foreach other $macros {
+      set next [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+          [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+        stop_flow "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+  puts "8 macros inside the core, on the grid and the M4 tracks, clear of each other"
+}
+
+# Stop on any supply pin left without a net
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    stop_flow "[llength $open] supply pins unconnected, first [lrange $open 0 9]"
+  }
+  puts "every supply pin is connected"
+}

@@ -1,0 +1,122 @@
+# Layout settings
+
+# Paths
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+
+# Take a path from the environment where make gives one
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set build_dir [setting_from_env BUILD [file join $root_dir build]]
+set layout_dir [setting_from_env LAYOUT_DIR [file join $build_dir layout]]
+set netlist [setting_from_env LAYOUT_NETLIST [file join $build_dir synth ccm.v]]
+set sdc_file [setting_from_env LAYOUT_SDC [file join $root_dir constraints ccm_func.sdc]]
+set top_module ccm
+set threads 8
+
+# Kit
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set tech_lef [file join $platform_dir lef asap7_tech_1x_201209.lef]
+set cell_lefs [list \
+  [file join $platform_dir lef asap7sc7p5t_28_L_1x_220121a.lef] \
+  [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_master fakeram_256x128
+set macro_lef [file join $platform_dir lef $macro_master.lef]
+set site asap7sc7p5t
+
+# Slow corner views as synthesis reads them, LVT first so that its units (ps, fF) lead
+# Flops come in LVT only, so that every register has a scan twin.
+set library_dir [file join $platform_dir lib NLDM]
+set liberty_files {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    lappend liberty_files [file join $library_dir asap7sc7p5t_[format $group $vt]]
+  }
+  if {$vt eq "LVT"} {
+    lappend liberty_files [file join $library_dir asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+  }
+}
+lappend liberty_files [file join $library_dir $macro_master.lib]
+
+# Keep repair off thin drives, which crowd the pins, and off scan flops and clock gates
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 1.4
+set utilization_tolerance 0.02
+set aspect_tolerance 0.03
+# Rows and the M4 track pitch repeat together every 2.16 um (8 rows of 0.27, 45 tracks of 0.048).
+set core_margin 2.16
+set height_step 2.16
+# The die width is a multiple of three M7 pitches, so a third of the M7 tracks is a whole number.
+set width_step 0.192
+
+# Macros
+# A channel takes the M4 pins of two macros (2 x 267, 2 x 227 in use) and the registers behind them.
+# About 400 wires leave it at its south end, where 15 um give some 880 vertical tracks on M3, M5 and the free M7.
+# At 12 um the upper ends of the channels came out over-full in the first global routing.
+set channel_width 15.0
+set macro_halo_x 1.08
+set macro_halo_y 2.16
+set channel_fill_limit 0.60
+# Cells named for banks 2c and 2c+1 (address, write and read registers) belong in channel c.
+# The x stage of the corner order is found from the read registers, since it has no name of its own.
+set channel_pattern {^g_bank\[(%d|%d)\][./]}
+
+# Pins
+# West and east pins are on M4 and south pins on M5, the lowest layers above the cells' own wiring
+# whose direction crosses each edge.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.24
+
+# Reserved M7 bands, on the platform's M7 tracks
+set m7_band_count 8
+set m7_pitch 0.064
+set m7_offset 0.016
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pairs_per_gap 3
+set m7_pair_step 5.4
+set m8_width 1.6
+set m8_pitch 10.8
+set upper_cut_pitch 0.078
+# Each macro counts 3 mW in the drop estimate
+set macro_power 0.003
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFLQNx1_ASAP7_75t_L SDFLx1_ASAP7_75t_L
+  DFFLQNx2_ASAP7_75t_L SDFLx2_ASAP7_75t_L
+  DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
+}
+set scan_enable_port scan_en
+
+# Placement
+set place_density 0.62
+set repair_margin 20
+set fanout_limit 32
