@@ -51,10 +51,10 @@ module ccm #(
   // Number the core reset copies
   localparam int CORE_INDEXER = 0;
   localparam int CORE_QUEUE = 5;
-  localparam int CORE_BANKS = 8;
-  localparam int CORE_LINE = 10;
-  localparam int CORE_LOADER = 11;
-  localparam int CORE_LANES = 12;
+  localparam int CORE_BANKS = 9;
+  localparam int CORE_LINE = 11;
+  localparam int CORE_LOADER = 12;
+  localparam int CORE_LANES = 13;
   localparam int CORE_MATRIX = CORE_LANES + LANES;
   localparam int CORE_COPIES = CORE_MATRIX + 1;
 
@@ -302,6 +302,8 @@ module ccm #(
   logic [LANES-1:0]       column_valid;
   logic [LANES-1:0][11:0] column_first;
   logic [LANES-1:0][11:0] column_second;
+  logic [LANES-1:0][11:0] column_first_copy;
+  logic [LANES-1:0][11:0] column_second_copy;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [7:0][11:0] read_first;
@@ -321,19 +323,21 @@ module ccm #(
       .LANES (LANES),
       .LANE  (l)
     ) u_lane (
-      .clk             (clk),
-      .rst             (core_reset[CORE_LANES + l]),
-      .scan_en         (scan_en),
-      .send_valid      (send_valid[l]),
-      .send_fraction_x (send_fraction_x[l]),
-      .send_fraction_y (send_fraction_y[l]),
-      .send_fraction_z (send_fraction_z[l]),
-      .send_parity     (send_parity[l]),
-      .read_first      (read_first),
-      .read_second     (read_second),
-      .column_valid    (column_valid[l]),
-      .column_first    (column_first[l]),
-      .column_second   (column_second[l])
+      .clk                (clk),
+      .rst                (core_reset[CORE_LANES + l]),
+      .scan_en            (scan_en),
+      .send_valid         (send_valid[l]),
+      .send_fraction_x    (send_fraction_x[l]),
+      .send_fraction_y    (send_fraction_y[l]),
+      .send_fraction_z    (send_fraction_z[l]),
+      .send_parity        (send_parity[l]),
+      .read_first         (read_first),
+      .read_second        (read_second),
+      .column_valid       (column_valid[l]),
+      .column_first       (column_first[l]),
+      .column_second      (column_second[l]),
+      .column_first_copy  (column_first_copy[l]),
+      .column_second_copy (column_second_copy[l])
     );
   end
 
@@ -389,30 +393,36 @@ module ccm #(
 
   // Multiply, round and clamp
   logic [8:0][11:0] coefficient;
+  logic [8:0][11:0] coefficient_copy;
   logic             matrix_valid;
+  logic             matrix_valid_copy;
   logic [35:0]      matrix_pixel;
   logic [1:0]       matrix_side;
 
   for (genvar n = 0; n < 9; n++) begin : g_coefficient
     if (n < LANES) begin : g_first
       assign coefficient[n] = column_first[n];
+      assign coefficient_copy[n] = column_first_copy[n];
     end else begin : g_second
       assign coefficient[n] = column_second[n - LANES];
+      assign coefficient_copy[n] = column_second_copy[n - LANES];
     end
   end
 
   ccm_matrix u_matrix (
-    .clk            (clk),
-    .rst            (core_reset[CORE_MATRIX]),
-    .scan_en        (scan_en),
-    .in_valid       (line_valid[DELAY]),
-    .in_coefficient (coefficient),
-    .in_pixel       (matrix_in_pixel),
-    .in_enable      (line_data[DELAY][38]),
-    .in_side        (line_data[DELAY][37:36]),
-    .out_valid      (matrix_valid),
-    .out_pixel      (matrix_pixel),
-    .out_side       (matrix_side)
+    .clk                 (clk),
+    .rst                 (core_reset[CORE_MATRIX]),
+    .scan_en             (scan_en),
+    .in_valid            (line_valid[DELAY]),
+    .in_coefficient      (coefficient),
+    .in_coefficient_copy (coefficient_copy),
+    .in_pixel            (matrix_in_pixel),
+    .in_enable           (line_data[DELAY][38]),
+    .in_side             (line_data[DELAY][37:36]),
+    .out_valid           (matrix_valid),
+    .out_valid_copy      (matrix_valid_copy),
+    .out_pixel           (matrix_pixel),
+    .out_side            (matrix_side)
   );
 
   // Queue the output
@@ -420,9 +430,10 @@ module ccm #(
     .DEPTH (DEPTH)
   ) u_queue (
     .clk              (clk),
-    .reset            (core_reset[CORE_QUEUE +: 3]),
+    .reset            (core_reset[CORE_QUEUE +: 4]),
     .scan_en          (scan_en),
     .in_valid         (matrix_valid),
+    .in_valid_copy    (matrix_valid_copy),
     .in_pixel         (matrix_pixel),
     .in_side          (matrix_side),
     .accept           (accept),
@@ -446,8 +457,10 @@ module ccm #(
   // Drop the second phase at nine lanes
   if (LANES == 9) begin : g_single_phase
     logic [LANES-1:0][11:0] unused_column_second;
+    logic [LANES-1:0][11:0] unused_column_second_copy;
 
     assign unused_column_second = column_second;
+    assign unused_column_second_copy = column_second_copy;
   end
 
 endmodule

@@ -81,6 +81,7 @@ module ccm_csr #(
   logic        write_start;
   logic        read_start;
   logic [8:0]  write_target;
+  logic [8:0]  write_target_copy;
   logic [11:0] write_low;
   logic [11:0] write_high;
   logic        write_error;
@@ -157,6 +158,7 @@ module ccm_csr #(
 
   always_ff @(posedge write_clk) begin
     write_target <= write_decode;
+    write_target_copy <= write_decode;
     write_data <= s_axil_wdata;
     write_strobe <= s_axil_wstrb;
     write_error <= ~|write_decode | (write_decode[COMMIT] & ~legal_node);
@@ -164,7 +166,11 @@ module ccm_csr #(
   end
 
   // Merge the strobed bytes into the addressed register
+  // The target is registered twice. The first copy selects the low half of the register, and the
+  // second the high half and the register clocks, so that no target bit drives the whole merge.
   logic [31:0] write_mask;
+  logic [31:0] current_low;
+  logic [31:0] current_high;
   logic [31:0] write_merged;
   logic [4:0]  merged_nodes_x;
   logic [3:0]  merged_nodes_y;
@@ -176,7 +182,9 @@ module ccm_csr #(
 
   assign write_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}},
                        {8{write_strobe[1]}}, {8{write_strobe[0]}}};
-  assign write_merged = (write_data & write_mask) | (select(write_target, word) & ~write_mask);
+  assign current_low = select(write_target, word);
+  assign current_high = select(write_target_copy, word);
+  assign write_merged = (write_data & write_mask) | ({current_high[31:16], current_low[15:0]} & ~write_mask);
 
   // Saturate the sizes and shifts
   always_comb begin
@@ -206,9 +214,14 @@ module ccm_csr #(
   always_comb begin
     prepared = write_merged;
     if (write_target[GRID]) begin
-      prepared = {12'd0, merged_nodes_z, 4'd0, merged_nodes_y, 3'd0, merged_nodes_x};
+      prepared[15:0] = {4'd0, merged_nodes_y, 3'd0, merged_nodes_x};
     end else if (write_target[CELL]) begin
-      prepared = {12'd0, merged_shift_z, 4'd0, merged_shift_y, 4'd0, merged_shift_x};
+      prepared[15:0] = {4'd0, merged_shift_y, 4'd0, merged_shift_x};
+    end
+    if (write_target_copy[GRID]) begin
+      prepared[31:16] = {12'd0, merged_nodes_z};
+    end else if (write_target_copy[CELL]) begin
+      prepared[31:16] = {12'd0, merged_shift_z};
     end
   end
 
@@ -216,9 +229,11 @@ module ccm_csr #(
   assign write_high = prepared[27:16];
 
   // Drop the unlisted bits
-  logic [7:0] unused_prepared;
+  logic [7:0]  unused_prepared;
+  logic [31:0] unused_current;
 
   assign unused_prepared = {prepared[31:28], prepared[15:12]};
+  assign unused_current = {current_low[31:16], current_high[15:0]};
 
   // Raise the write readies for one cycle
   always_ff @(posedge ctl_clk) begin
@@ -261,7 +276,7 @@ module ccm_csr #(
   logic [8:0] write_now;
   logic [8:0] register_clk;
 
-  assign write_now = write_target & {9{s_axil_awready}};
+  assign write_now = write_target_copy & {9{s_axil_awready}};
 
   for (genvar n = 0; n < 9; n++) begin : g_register_gate
     logic group_reset;

@@ -165,28 +165,29 @@ module ccm_indexer #(
       shadow_shift_x <= BY_EIGHT;
       shadow_shift_y <= BY_EIGHT;
       shadow_shift_z <= 4'd9;
-      shadow_last_x <= 4'd14;
-      shadow_last_y <= 4'd10;
-      shadow_last_z <= 4'd8;
     end else begin
       shadow_enable <= frame_enable;
       shadow_shift_x <= decode(frame_shift_x);
       shadow_shift_y <= decode(frame_shift_y);
       shadow_shift_z <= frame_shift_z;
-      shadow_last_x <= frame_last_x;
-      shadow_last_y <= frame_nodes_y - 4'd2;
-      shadow_last_z <= frame_nodes_z - 4'd2;
     end
   end
 
   // The range check takes its own copy of each shift, so the one-hot selects drive the shifter alone.
+  // The last cells share that reset copy with it, to keep each copy within the load limit.
   always_ff @(posedge shadow_clk) begin
     if (reset[RESET_RANGE]) begin
       range_x <= 4'd8;
       range_y <= 4'd8;
+      shadow_last_x <= 4'd14;
+      shadow_last_y <= 4'd10;
+      shadow_last_z <= 4'd8;
     end else begin
       range_x <= frame_shift_x;
       range_y <= frame_shift_y;
+      shadow_last_x <= frame_last_x;
+      shadow_last_y <= frame_nodes_y - 4'd2;
+      shadow_last_z <= frame_nodes_z - 4'd2;
     end
   end
 

@@ -16,7 +16,9 @@ module ccm_lane #(
   input  logic [7:0][11:0] read_second,
   output logic             column_valid,
   output logic [11:0]      column_first,
-  output logic [11:0]      column_second
+  output logic [11:0]      column_second,
+  output logic [11:0]      column_first_copy,
+  output logic [11:0]      column_second_copy
 );
 
   // Two phases per pixel below nine lanes. Phase 2 runs only where coefficient
@@ -357,6 +359,8 @@ module ccm_lane #(
   );
 
   // Collect the column
+  // The column is registered twice, because the matrix takes its coefficient into seven
+  // partial-product selectors and each copy serves about half of them.
   if (SECOND) begin : g_hold
     logic        hold_clk;
     logic [11:0] hold_first;
@@ -376,15 +380,19 @@ module ccm_lane #(
     always_ff @(posedge column_clk) begin
       column_first <= hold_first;
       column_second <= z_result;
+      column_first_copy <= hold_first;
+      column_second_copy <= z_result;
     end
   end else begin : g_direct
     // Without a phase 2 the z result is taken straight into the column. The next
     // pixel replaces it at the column edge at the earliest, so no hold is needed.
     always_ff @(posedge column_clk) begin
       column_first <= z_result;
+      column_first_copy <= z_result;
     end
 
     assign column_second = '0;
+    assign column_second_copy = '0;
   end
 
   assign column_valid = pixel_valid[LAST];

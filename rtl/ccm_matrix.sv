@@ -6,10 +6,12 @@ module ccm_matrix (
   input  logic             scan_en,
   input  logic             in_valid,
   input  logic [8:0][11:0] in_coefficient,
+  input  logic [8:0][11:0] in_coefficient_copy,
   input  logic [2:0][35:0] in_pixel,
   input  logic             in_enable,
   input  logic [1:0]       in_side,
   output logic             out_valid,
+  output logic             out_valid_copy,
   output logic [35:0]      out_pixel,
   output logic [1:0]       out_side
 );
@@ -34,9 +36,11 @@ module ccm_matrix (
     if (rst) begin
       product_valid <= 1'b0;
       out_valid <= 1'b0;
+      out_valid_copy <= 1'b0;
     end else begin
       product_valid <= in_valid;
       out_valid <= product_valid;
+      out_valid_copy <= product_valid;
     end
   end
 
@@ -66,6 +70,7 @@ module ccm_matrix (
     logic [6:0]       digit_two;
     logic [6:0]       digit_negative;
     logic [6:0][24:0] row;
+    logic [11:0]      factor;
     logic [12:0]      magnitude;
     logic [12:0]      selected;
     logic [24:0]      sum_a;
@@ -82,8 +87,9 @@ module ccm_matrix (
 
     // Recode the pixel colour into radix-4 digits
     // A zero digit is never negative, so the signs of digits 1 to 5 come from
-    // gates. Digits 0 and 6 reduce to pixel bits 0, 1 and 11, which therefore
-    // drive the selectors of all three products of their colour directly.
+    // gates. Digits 0 and 6 reduce to pixel bits 0, 1 and 11, which drive
+    // their product's selectors directly, so each matrix row has its own copy
+    // of the pixel.
     always_comb begin
       padded = {2'b00, in_pixel[k / 3][12*COLOUR +: 12], 1'b0};
       for (int d = 0; d < 7; d++) begin
@@ -94,12 +100,19 @@ module ccm_matrix (
     end
 
     // Select the partial products
+    // Rows 0 to 2 take the coefficient from the column register and rows 3 to 6 from its
+    // copy, so that no coefficient bit drives all seven selectors.
     always_comb begin
       for (int d = 0; d < 7; d++) begin
+        if (d < 3) begin
+          factor = in_coefficient[k];
+        end else begin
+          factor = in_coefficient_copy[k];
+        end
         if (digit_one[d]) begin
-          magnitude = {in_coefficient[k][11], in_coefficient[k]};
+          magnitude = {factor[11], factor};
         end else if (digit_two[d]) begin
-          magnitude = {in_coefficient[k], 1'b0};
+          magnitude = {factor, 1'b0};
         end else begin
           magnitude = '0;
         end

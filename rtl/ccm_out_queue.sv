@@ -4,10 +4,11 @@ module ccm_out_queue #(
   parameter int DEPTH = 11
 ) (
   input  logic        clk,
-  input  logic [2:0]  reset,
+  input  logic [3:0]  reset,
   input  logic        scan_en,
 
   input  logic        in_valid,
+  input  logic        in_valid_copy,
   input  logic [35:0] in_pixel,
   input  logic [1:0]  in_side,
 
@@ -30,12 +31,15 @@ module ccm_out_queue #(
   localparam int RESET_LOW = 0;
   localparam int RESET_HIGH = 1;
   localparam int RESET_COUNT = 2;
+  localparam int RESET_WRITE = 3;
 
   logic pop;
 
   assign pop = m_axis_tvalid & m_axis_tready;
 
   // Write the entries
+  // The entry gates take a copy of the input valid, and the write pointer a reset copy of its
+  // own, so that every register stays within the load limit.
   logic [DEPTH-1:0]       write_select;
   logic [DEPTH-1:0][37:0] entry;
 
@@ -45,7 +49,7 @@ module ccm_out_queue #(
 
     ccm_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid & write_select[n]),
+      .enable      (in_valid_copy & write_select[n]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -62,7 +66,7 @@ module ccm_out_queue #(
   logic [DEPTH-1:0] read_high;
 
   always_ff @(posedge clk) begin
-    if (reset[RESET_COUNT]) begin
+    if (reset[RESET_WRITE]) begin
       write_select <= DEPTH'(1);
     end else if (in_valid) begin
       write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};

@@ -33,6 +33,8 @@ module ccm_lane_tb #(
   logic             column_valid;
   logic [11:0]      column_first;
   logic [11:0]      column_second;
+  logic [11:0]      column_first_copy;
+  logic [11:0]      column_second_copy;
 
   pixel_t in_flight [$];
   pixel_t reading [$];
@@ -47,19 +49,21 @@ module ccm_lane_tb #(
     .LANES (LANES),
     .LANE  (LANE)
   ) u_dut (
-    .clk             (clk),
-    .rst             (rst),
-    .scan_en         (1'b0),
-    .send_valid      (send_valid),
-    .send_fraction_x (send_fraction_x),
-    .send_fraction_y (send_fraction_y),
-    .send_fraction_z (send_fraction_z),
-    .send_parity     (send_parity),
-    .read_first      (read_first),
-    .read_second     (read_second),
-    .column_valid    (column_valid),
-    .column_first    (column_first),
-    .column_second   (column_second)
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (1'b0),
+    .send_valid         (send_valid),
+    .send_fraction_x    (send_fraction_x),
+    .send_fraction_y    (send_fraction_y),
+    .send_fraction_z    (send_fraction_z),
+    .send_parity        (send_parity),
+    .read_first         (read_first),
+    .read_second        (read_second),
+    .column_valid       (column_valid),
+    .column_first       (column_first),
+    .column_second      (column_second),
+    .column_first_copy  (column_first_copy),
+    .column_second_copy (column_second_copy)
   );
 
   always #5 clk = ~clk;
@@ -187,6 +191,13 @@ module ccm_lane_tb #(
         $display("MISMATCH at edge %0d: first %0d second %0d, expected %0d %0d (parity %0d, fractions %0d %0d %0d)",
                  edge_number, $signed(column_first), $signed(column_second), p.first, p.second,
                  p.parity, p.fraction[0], p.fraction[1], p.fraction[2]);
+      end
+    end
+    if (column_first_copy !== column_first || column_second_copy !== column_second) begin
+      errors++;
+      if (errors <= 10) begin
+        $display("COPY MISMATCH at edge %0d: copy %h %h, column %h %h",
+                 edge_number, column_first_copy, column_second_copy, column_first, column_second);
       end
     end
   endtask

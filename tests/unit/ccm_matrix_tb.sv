@@ -19,6 +19,7 @@ module ccm_matrix_tb;
   logic             in_enable;
   logic [1:0]       in_side;
   logic             out_valid;
+  logic             out_valid_copy;
   logic [35:0]      out_pixel;
   logic [1:0]       out_side;
 
@@ -32,17 +33,19 @@ module ccm_matrix_tb;
   int unclamped = 0;
 
   ccm_matrix u_dut (
-    .clk            (clk),
-    .rst            (rst),
-    .scan_en        (1'b0),
-    .in_valid       (in_valid),
-    .in_coefficient (in_coefficient),
-    .in_pixel       ({3{in_pixel}}),
-    .in_enable      (in_enable),
-    .in_side        (in_side),
-    .out_valid      (out_valid),
-    .out_pixel      (out_pixel),
-    .out_side       (out_side)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (1'b0),
+    .in_valid            (in_valid),
+    .in_coefficient      (in_coefficient),
+    .in_coefficient_copy (in_coefficient),
+    .in_pixel            ({3{in_pixel}}),
+    .in_enable           (in_enable),
+    .in_side             (in_side),
+    .out_valid           (out_valid),
+    .out_valid_copy      (out_valid_copy),
+    .out_pixel           (out_pixel),
+    .out_side            (out_side)
   );
 
   always #5 clk = ~clk;
@@ -110,6 +113,10 @@ module ccm_matrix_tb;
       errors++;
       $display("MISSING output for input at edge %0d", expected[0].send_edge);
       void'(expected.pop_front());
+    end
+    if (out_valid_copy !== out_valid) begin
+      errors++;
+      $display("COPY MISMATCH at edge %0d: out_valid %b, copy %b", edge_number, out_valid, out_valid_copy);
     end
     if (out_valid !== 1'b1) begin
       if (out_valid !== 1'b0) begin
