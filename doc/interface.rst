@@ -65,11 +65,29 @@ cases:
      - grid contents
      - ``ctl_clk_out`` stopped low, pixel outputs as for ``rst_n``
 
-The synchronizers and the registered copies of each synchronized reset delay its
-release. ``s_axis_tready`` rises no earlier than 3 and no later than 6 ``clk``
-cycles after ``rst_n`` rises. The AXI4-Lite ready outputs rise no later than 12
-``clk`` cycles after ``ctl_rst_n`` rises. A transfer that you offer in the first
-cycle after a reset ends simply waits for its ready.
+The synchronizers and the registered copies of each synchronized reset delay
+both its action and its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Delay in ``clk`` cycles
+   * - ``rst_n`` falls: ``s_axis_tready`` and ``m_axis_tvalid`` low
+     - at most 6
+   * - ``rst_n`` rises: ``s_axis_tready`` may rise
+     - at least 3, at most 6
+   * - ``ctl_rst_n`` falls: AXI4-Lite ready and valid outputs low
+     - at most 12
+   * - ``ctl_rst_n`` rises: AXI4-Lite ready outputs may rise
+     - at most 12
+   * - both resets asserted: ``ctl_clk_out`` stops low
+     - at most 6 after the later of the two falls
+   * - either reset released: ``ctl_clk_out`` runs again
+     - at most 8
+
+A transfer that you offer in the first cycle after a reset ends simply waits
+for its ready.
 
 After ``rst_n`` alone, the configuration shadow holds its reset values (engine
 disabled) until the next pixel with ``tuser`` arrives, so pixels before that pass
@@ -145,7 +163,9 @@ Pixel output
 
 Pixels leave in the order in which they arrived, one output for each input,
 with ``tuser`` and ``tlast`` carried unchanged. While ``m_axis_tvalid`` is high
-and ``m_axis_tready`` is low, the output holds its values.
+and ``m_axis_tready`` is low, the output holds its values. While
+``m_axis_tvalid`` is low, ``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast``
+are zero.
 
 The latency is fixed. A pixel accepted at rising edge *n* with an empty output
 queue appears with ``m_axis_tvalid`` high right after edge *n* + 18 (*n* + 17
@@ -193,6 +213,9 @@ A read is accepted with ``s_axil_arready``, and the data follows with
 read is accepted until then. A read and a write may be accepted at the same
 edge. If they address the same register, the read returns the value from
 before the write.
+
+``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` keep the values of the
+last response while their valid is low, and are zero after a control reset.
 
 Responses are OKAY (``2'b00``) or SLVERR (``2'b10``). An address outside the map
 gives SLVERR: a write there changes nothing, and a read returns zero. The two
@@ -312,14 +335,15 @@ The grid can only be written. A node holds nine signed 12-bit coefficients
 (two's complement, 9 fraction bits). Coefficient *n* = 3 *r* + *c* multiplies
 input channel *c* (R, G, B) into output channel *r*. To load node (I, J, K),
 write ``COEF01`` to ``COEF67`` in any order, then write ``COMMIT`` with
-coefficient 8 and the node position. The write to ``COMMIT`` commits the node:
+coefficient 8 and the node position. The write to ``COMMIT`` commits the node
+whatever its byte strobes, with the strobed bytes merged first:
 the nine staged coefficients and the position are copied into the core domain
 and written to the node's SRAM bank. The staging words keep their values, so
 nodes that share coefficients need only the changed words.
 
 The write response to ``COMMIT`` is sent only after the SRAM has been written.
 Until then no further write is accepted, so the next node's words cannot
-overwrite the staged node. A commit takes about 12 ``clk`` cycles from the
+overwrite the staged node. A commit takes about 10 ``clk`` cycles from the
 handshake to the response when pixels are flowing.
 
 A ``COMMIT`` write whose ``J`` is above 11 or whose ``K`` is above 9 stores the
@@ -388,7 +412,9 @@ Scan and test
      - Chain inputs
    * - ``scan_out``
      - 16
-     - Chain outputs. Each chain inverts its data, because the scan flip-flop has only an inverted output.
+     - Chain outputs. Each chain inverts its data, because the scan flip-flop has
+       only an inverted output. In the functional mode they carry the last
+       register of each chain and have no defined value.
 
 In the shift mode every register shifts on ``clk`` at up to 100 MHz, with
 ``scan_en`` high and ``test_mode`` high. In the RTL the chains are not yet
