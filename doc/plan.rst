@@ -325,3 +325,69 @@ clamped at the second.
 
 The block is flat, so there is no hierarchy to time flat, and every figure of the
 sign-off timing is the whole block's.
+
+Floorplan
+---------
+
+The macros dominate the area. With ``LANES`` = 9 the synthesized cells take
+6,087 um2 and the eight macros 8 x 16.72 x 84 = 11,236 um2, so a starting
+utilization of 52% asks for (6,087 + 11,236) / 0.52 = 33,310 um2 of core. At
+1.4:1 this is about 216 x 154 um. The flow rounds the core up so that its width
+and height fall on the row, M4 track and M7 track grids, which gives a core of
+219.3 x 155.5 um (34,113 um2 of rows, 51.4% utilization) inside a die of
+223.7 x 159.8 um. These figures come from ``make synth layout`` on the RTL with
+the duplicated registers (run record of the register fanout).
+
+Two macros stacked (168 um) do not fit that height, so the eight macros stand
+in one row along the north edge. Each pair of banks 2c and 2c + 1, which differ
+only in the x parity, faces a pin channel c:
+
+::
+
+    north  [M0|ch0|M1] [M2|ch1|M3] [M4|ch2|M5] [M6|ch3|M7]
+            x interpolators below every channel
+    west   y interpolators (ch0, ch1)   z interpolators   y interpolators (ch2, ch3)   matrix  queue   east
+    south  clock, resets, AXI4-Lite, registers and loader, scan
+
+The left macro of a pair is mirrored (MY), so that both pin edges face the
+channel. A channel holds the pins of two macros, 2 x 267 on M4 of which 2 x 227
+are in use, and the bank address generators, read registers and x stage of the
+corner order behind them. About 400 wires leave a channel at its south end. In
+the first global routing a 12 um channel came out over-full at its upper end
+(2.1% of the die above 100% of the routing resource), and a 15 um channel cut
+that to 0.4% at the same slack, so the channels are 15 um wide. The four pairs
+with their channels take 193.8 um of the 219.3 um core width. Below the macro row
+and its 2.16 um halo, a band 69 um high holds the lanes, the matrix, the queue and
+the control logic.
+
+The pins follow the data flow: ``s_axis_*`` on the west edge, ``m_axis_*`` on the
+east edge, and ``clk``, the resets, ``ctl_clk_out``, ``s_axil_*`` and the scan
+ports on the south edge, all below the macro row. West and east pins are on M4
+and south pins on M5.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. A third of the M7 tracks is kept free for the image
+signal processor's line-buffer buses, which cross the block overhead: eight M7
+routing blockages, evenly spaced, cover one third of the die width, and no wire
+of the block, supply included, lies in them. The die width is a whole number of
+three M7 pitches, so that a third of the tracks is a whole number.
+
+The power grid has M1 and M2 rails, M5 and M6 straps every 5.4 um (M5 over the
+macros joins their M4 supply pins), M7 straps in pairs only between the
+reserved bands, and M8 straps every 10.8 um, which are the block's supply pins.
+The static drop must stay within 3% on each rail, with each macro counted at
+3 mW.
+
+Closure rules
+~~~~~~~~~~~~~
+
+Registers that feed many loads are duplicated in the RTL: the fractions and
+parities once per lane, the valid bits once per stage group, the phase select
+once per lane, the bypass select once per colour, the last pixel register once
+per matrix row, the lane's column register once for each half of the matrix's
+partial products, and each synchronized reset once per 28 loads at most. After
+placement no register drives more than 32 loads, counted through buffers and
+inverters. LVT is the base flavour. SLVT is offered to synthesis and repair on
+critical paths only, and stays below 32% of the cells.

@@ -9,6 +9,7 @@ module ccm_reset_sync (
 
   logic first_n;
   logic second_n;
+  logic functional_mode;
 
   // Sample the raw reset twice
   always_ff @(posedge clk) begin
@@ -17,6 +18,19 @@ module ccm_reset_sync (
   end
 
   // Take the raw port in scan test
-  assign synced_n = test_mode ? reset_n : second_n;
+  // The bypass is built from kit cells so that synthesis adds no consensus term,
+  // which would let the raw reset past the synchronizer in the functional mode.
+  INVx1_ASAP7_75t_L u_mode (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (reset_n),
+    .B1 (functional_mode),
+    .B2 (second_n),
+    .Y  (synced_n)
+  );
 
 endmodule

@@ -41,3 +41,9 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# Inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "the two lowest address bits are ignored, and no register has a field in write data bits 15 to 12 or 31 to 28"

@@ -1,4 +1,4 @@
-// Clock gate cell model for unit benches
+// Clock gate cell model
 
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
