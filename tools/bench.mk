@@ -2,7 +2,7 @@
 
 BENCH_DIR := build/bench
 BENCH_THREADS := 4
-BENCH_SOURCES = $(shell cat rtl/ccm.f) tests/models/fakeram_256x128.v tests/unit/ICGx1_ASAP7_75t_L.sv tests/tb/ccm_tb.sv
+BENCH_SOURCES = $(shell cat rtl/ccm.f) tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.sv tests/models/AO22x1_ASAP7_75t_L.sv tests/models/INVx1_ASAP7_75t_L.sv tests/tb/ccm_tb.sv
 BENCH_CASES = $(wildcard tests/cases/*.hex)
 BENCH_PERIOD := +period_ns=1
 

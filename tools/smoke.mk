@@ -2,7 +2,7 @@
 
 RTL_OUT := build/rtl
 RTL_FILES = $(shell cat rtl/ccm.f)
-RTL_MODELS := tests/models/fakeram_256x128.v tests/unit/ICGx1_ASAP7_75t_L.sv
+RTL_MODELS := tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.sv tests/models/AO22x1_ASAP7_75t_L.sv tests/models/INVx1_ASAP7_75t_L.sv
 SMOKE_BENCH := tests/smoke/ccm_smoke_tb.sv
 SMOKE_SEED ?= 1
 RTL_THREADS := 2
