@@ -1,0 +1,32 @@
+# Borbalo-CCM build
+
+BUILD ?= build
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all model-test ci signoff-ci early check-tools
+
+all: layout
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/bench.mk
+include tools/unit.mk
+include tools/smoke.mk
+include tools/ci.mk
+include tools/checks.mk
+
+# Check the reference model against hand-worked values
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+# Judge the lock, the design description, the testbench and its mutants
+signoff-ci:
+	signoff run signoff/ccm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+
+# Judge the constraints and taps on the placed design
+early: $(LAYOUT_DIR)/7_placed.odb
+	signoff run signoff/ccm.toml --early $(LAYOUT_DIR)/7_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
+
+# Run every CI step and count the results
+ci:
+	bash scripts/ci_steps.sh model-test unit signoff-ci synth layout equivalence early
