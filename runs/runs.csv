@@ -1,0 +1,8 @@
+run,date,command,rtl,lanes,stage,cells,area_um2,wns_ps,tns_ps,hold_ps,overflow,drc,record
+synth-5,2026-12-21 07:59,make synth,first full RTL,5,synthesis,27351,15278.5,,,,,,lanes.rst
+place-5,2026-12-21 08:11,make layout,first full RTL,5,detailed placement,30099,,53.0,0.0,-8.0,0 (estimate),,placement.rst
+place-9,2026-12-21 08:29,make -f tools/synth.mk BUILD=build/lead synth; make -f tools/layout.mk BUILD=build/lead layout,nine lanes,9,detailed placement,42314,18657,57.8,0.0,-8.0,0 (estimate),,lanes.rst
+fanout-1,2026-12-21 08:40,make BUILD=build/fanout/step1 synth layout,duplications 1 to 4,9,detailed placement,,,62.5,0.0,-8.0,0 (estimate),,fanout.rst
+fanout-2,2026-12-21 08:45,make BUILD=build/fanout/step2 synth layout,column register copy,9,detailed placement,,,47.3,0.0,-8.0,0 (estimate),,fanout.rst
+fanout-3,2026-12-21 08:48,make BUILD=build/fanout/step3 synth layout,write target copy,9,detailed placement,42259,18677,44.6,0.0,-8.0,0 (estimate),,fanout.rst
+ci-1,2026-12-21 09:09,bash .ci/run (clean clone),reset bypass from kit cells,9,detailed placement,42640,18711,54.2,0.0,-8.0,0 (estimate),,placement.rst
