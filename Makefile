@@ -19,9 +19,9 @@ include tools/checks.mk
 model-test:
 	python3 -m pytest -q tests/test_model.py
 
-# Judge the lock, the design description, the testbench and its mutants
+# Judge the lock, the design description, the testbench, its mutants and its coverage
 signoff-ci:
-	signoff run signoff/ccm.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+	signoff run signoff/ccm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
 
 # Judge the constraints and taps on the placed design
 early: $(LAYOUT_DIR)/7_placed.odb
