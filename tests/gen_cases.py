@@ -29,7 +29,7 @@ END, WRITE, READ, NODE, ACTION, PIXEL, PIXELS = 0x0, 0x1, 0x2, 0x3, 0x4, 0x5, 0x
 POSTED, TRACKED, CONFIG_KIND, AFTER_CORE, AW_FIRST, W_FIRST = 1, 2, 4, 8, 16, 32
 
 # Read flags
-PAIRED, BUSY_CHECK = 1, 2
+PAIRED, BUSY_CHECK, THROUGH_RESET = 1, 2, 4
 
 # Node flags
 SKIP_STAGED = 1
@@ -310,6 +310,55 @@ def plane_field(rng, spread=0.45):
     return coefficients
 
 
+def full_range_field(rng):
+    table = {}
+
+    def coefficients(i, j, k):
+        if (i, j, k) not in table:
+            table[(i, j, k)] = [rng.randrange(-2048, 2048) for _ in range(9)]
+        return table[(i, j, k)]
+    return coefficients
+
+
+def rounding_edge_pixels(rng, registers):
+    """Pixels that put one output channel in turn at 510 or 511 modulo 512 before the final
+    shift, and below the clamp, where its coefficients allow it, and random pixels elsewhere.
+    The luma shift must be 0 with two luma nodes, so that every pixel with a luma above 0
+    takes the last luma cell at fraction 255 and its coefficients depend on its position alone."""
+    config = registers.config()
+    assert config.nodes[2] == 2 and config.shifts[2] == 0
+    table = {}
+
+    def coefficients(x, y, luma):
+        i, fx = m.cell_fraction(x, config.shifts[0], config.nodes[0])
+        j, fy = m.cell_fraction(y, config.shifts[1], config.nodes[1])
+        k, fz = m.cell_fraction(luma, config.shifts[2], config.nodes[2])
+        corners = registers.grid.corners(i, j, k)
+        return [m.interpolate([corner[n] for corner in corners], fx, fy, fz) for n in range(9)]
+
+    def source(x, y):
+        if (x, y) not in table:
+            row = (x + y) % 3
+            c = coefficients(x, y, 1)[3 * row:3 * row + 3]
+            reachable = 256 + 4095 * sum(max(value, 0) for value in c) >= 510
+            for _ in range(400 if reachable else 0):
+                red = rng.randrange(4096 >> rng.randrange(6))
+                blue = rng.randrange(4096 >> rng.randrange(6))
+                base = c[0] * red + c[2] * blue + 256
+                greens = [green for green in range(4096) if 0 <= (base + c[1] * green) >> 9 < 4095]
+                hits = [green for green in greens if (base + c[1] * green) % 512 >= 510
+                        and m.luma(red, green, blue) > 0]
+                if hits:
+                    green = rng.choice(hits)
+                    assert coefficients(x, y, m.luma(red, green, blue))[3 * row:3 * row + 3] == c
+                    table[(x, y)] = m.pack_pixel(red, green, blue)
+                    break
+            else:
+                table[(x, y)] = m.pack_pixel(*[rng.randrange(1, 4096) for _ in range(3)])
+        return table[(x, y)]
+    return source
+
+
 def extreme_coefficients(rng):
     return [rng.choice([-2048, 2047, -1, 0, 1, rng.randrange(-2048, 2048)]) for _ in range(9)]
 
@@ -415,6 +464,15 @@ def case_gaps(seed):
             case.action(SINK_MODE, RANDOM, 70)
         case.action(WAIT_IN, frame[1])
     case.action(WAIT_OUT, frames[-1][1])
+
+    # Sums at the edge of a rounding step, with coefficients over their whole range
+    nodes, shifts = (3, 3, 2), (3, 2, 0)
+    case.load_grid(nodes, full_range_field(rng))
+    case.configure(1, nodes, shifts)
+    for _ in range(2):
+        frame = case.frame(16, 8, rounding_edge_pixels(rng, case.registers))
+        case.release(frame[1])
+        case.action(WAIT_OUT, frame[1])
     return case
 
 
@@ -503,6 +561,16 @@ def case_control_reset(seed):
     third = case.frame(32, 8, smooth_image(rng, 32, 8))
     case.release(third[1])
     case.action(WAIT_OUT, third[1])
+
+    # Reset at a write handshake, so that its response is still waiting when the reset
+    # arrives, and offer a read while the reset is held
+    case.action(CTL_RESET, 40, ON_WRITE)
+    case.write(m.COEF23, rng.randrange(1 << 32))
+    case.registers.reset()
+    case.action(WAIT_CYCLES, 16)
+    case.read(m.COEF23, flags=THROUGH_RESET)
+    case.action(CTL_WAIT)
+    case.read(m.CTRL)
     assert first[1] == held[0]
     return case
 
@@ -658,6 +726,26 @@ def case_commit_order(seed):
         case.node(*node, extreme_coefficients(rng), flags=0)
     case.action(RESP_WAIT)
     check_frame()
+
+    # COMMIT commits whatever its strobes, with the strobed bytes merged first
+    case.node(0, 1, 0, extreme_coefficients(rng), flags=0)
+    committed = []
+    for strobes, position in ((0x0, (2, 2, 1)), (0x4, (2, 1, 9)), (0x8, (0, 0, 1)), (0x7, (1, 2, 0)),
+                              (0x9, (0, 0, 0)), (0x8, (0, 0, 11)), (0x0, (2, 2, 1)), (0xC, (0, 2, 1))):
+        coefficients = extreme_coefficients(rng)
+        addr, data = stage(case, *position, coefficients)
+        data ^= rng.randrange(1 << 12)
+        if case.write(addr, data, strobes) == m.OKAY:
+            stored = case.registers.values[m.COMMIT]
+            committed.append(((stored >> 16) & 0xF, (stored >> 20) & 0xF, (stored >> 24) & 0xF))
+        case.action(RESP_WAIT)
+        case.read(m.COMMIT)
+    frame = case.frame(8, 4, random_image(rng))
+    case.release(frame[1])
+    case.action(WAIT_OUT, frame[1])
+    pixels = [(word, tuser, tlast) for word, tuser, tlast, *_ in case.pixels[frame[0]:frame[1]]]
+    weights = node_weights(pixels, case.registers.config())
+    assert len(set(committed)) == 6 and all(weights.get(key, 0) >= 256 for key in committed), committed
 
     # COMMIT_BUSY while a commit waits for its slot
     tag, (addr, data), _ = tracked_commit(case, 2, 0, 1, extreme_coefficients(rng))

@@ -22,6 +22,7 @@ module ccm_tb;
   localparam int W_FIRST = 32;
   localparam int PAIRED = 1;
   localparam int BUSY_CHECK = 2;
+  localparam int THROUGH_RESET = 4;
   localparam int SKIP_STAGED = 1;
 
   localparam int RELEASE = 1;
@@ -60,16 +61,16 @@ module ccm_tb;
   localparam logic [15:0] ADDR_COEF01 = 16'h0020;
   localparam logic [15:0] ADDR_COMMIT = 16'h0030;
 
-  // Reset timing, in clk edges. The interface document bounds only the release, so
-  // an assertion is allowed as long as the release takes. ctl_clk_out stops and
-  // restarts through a two-register synchronizer and the phase register, and gets
-  // two or three edges of margin on top.
-  localparam int CORE_ASSERT_GRACE = 6;
+  // Reset delays of the interface document. A delay of d means that the port shows the new
+  // state right after the d-th rising edge of clk that follows the edge after which the
+  // bench changed the reset input.
+  localparam int CORE_ASSERT_MAX = 6;
   localparam int CORE_RISE_MIN = 3;
   localparam int CORE_RISE_MAX = 6;
-  localparam int CTL_GRACE = 12;
-  localparam int CLOCK_STOP_GRACE = 6;
-  localparam int CLOCK_RUN_GRACE = 8;
+  localparam int CTL_ASSERT_MAX = 12;
+  localparam int CTL_RISE_MAX = 12;
+  localparam int CLOCK_STOP_MAX = 6;
+  localparam int CLOCK_RUN_MAX = 8;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam longint PROGRESS_CYCLES = 20000;
@@ -335,6 +336,23 @@ module ccm_tb;
   logic    previous_level = 1'b0;
   bit      level_known = 1'b0;
   longint  start_seen = NEVER;
+  longint  last_pulse = -NEVER;
+
+  // Reset delay checks
+  bit      ctl_rise_pending = 1'b0;
+  longint  read_offer_since = NEVER;
+  longint  write_offer_since = NEVER;
+  int      ctl_ready_checks = 0;
+  int      core_assert_checks = 0;
+  int      ctl_assert_checks = 0;
+
+  // Response values shown while the valids are low
+  logic [1:0]  shown_bresp = '0;
+  logic [33:0] shown_read = '0;
+
+  // scan_in is driven at random in the functional mode, where it must not matter, and
+  // scan_out, which has no defined value there, is never judged.
+  int unsigned scan_state = 32'h2545_F491;
 
   // Report a failure
   task automatic fail(input string message);
@@ -426,22 +444,25 @@ module ccm_tb;
     bit both_low;
     level = ctl_clk_out;
     both_low = !rst_n && !ctl_rst_n;
-    if (powered_up || cycle >= CLOCK_STOP_GRACE) begin
+    if (powered_up || cycle >= CLOCK_STOP_MAX) begin
       if ($isunknown(level)) begin
         fail("ctl_clk_out is unknown");
       end else begin
         if (level_known && level && previous_level) begin
           fail("ctl_clk_out pulsed in two consecutive clk cycles");
         end
-        if (both_low && cycle - both_fall_cycle >= CLOCK_STOP_GRACE && level) begin
+        if (both_low && cycle - both_fall_cycle >= CLOCK_STOP_MAX && level) begin
           fail($sformatf("ctl_clk_out pulsed %0d cycles after both resets were asserted", cycle - both_fall_cycle));
         end
-        if (!both_low && cycle - both_rise_cycle >= CLOCK_RUN_GRACE && level_known && !level && !previous_level) begin
+        if (!both_low && cycle - both_rise_cycle >= CLOCK_RUN_MAX && level_known && !level && !previous_level) begin
           fail("ctl_clk_out missed a pulse while a reset was released");
         end
         if (!both_low && level && start_seen == NEVER && both_rise_cycle > -NEVER) begin
           start_seen = cycle - both_rise_cycle;
           $display("cycle %0d: ctl_clk_out restarted %0d cycles after a reset was released", cycle, start_seen);
+        end
+        if (level) begin
+          last_pulse = cycle;
         end
         previous_level = level;
         level_known = 1'b1;
@@ -479,7 +500,10 @@ module ccm_tb;
       output_handshake = (snap_m_tvalid === 1'b1) && (snap_m_tready === 1'b1);
 
       // Port levels around the core reset
-      if (!rst_n && cycle - core_fall_cycle >= CORE_ASSERT_GRACE) begin
+      if (!rst_n && powered_up && cycle - 1 - core_fall_cycle == CORE_ASSERT_MAX) begin
+        core_assert_checks++;
+      end
+      if (!rst_n && cycle - 1 - core_fall_cycle >= CORE_ASSERT_MAX) begin
         if (snap_s_tready !== 1'b0) begin
           fail($sformatf("s_axis_tready is %b while rst_n is asserted", snap_s_tready));
         end
@@ -505,6 +529,61 @@ module ccm_tb;
         end
       end
 
+      // Output data and sideband are zero while m_axis_tvalid is low
+      if (powered_up && snap_m_tvalid === 1'b0 && {snap_m_tuser, snap_m_tlast, snap_m_tdata} !== 38'd0) begin
+        fail($sformatf("m_axis_tuser %b, tlast %b, tdata %09h while m_axis_tvalid is low",
+                       snap_m_tuser, snap_m_tlast, snap_m_tdata));
+      end
+
+      // AXI4-Lite outputs while ctl_rst_n alone is asserted
+      if (!ctl_rst_n && rst_n && core_rise_cycle < ctl_fall_cycle && cycle - 1 - ctl_fall_cycle >= CTL_ASSERT_MAX) begin
+        if (cycle - 1 - ctl_fall_cycle == CTL_ASSERT_MAX) begin
+          ctl_assert_checks++;
+        end
+        if ({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} !== 5'b0) begin
+          fail($sformatf("AXI4-Lite ready and valid outputs %b %0d cycles after ctl_rst_n was asserted",
+                         {snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid}, cycle - 1 - ctl_fall_cycle));
+        end
+        if ({snap_bresp, snap_rresp, snap_rdata} !== 36'd0) begin
+          fail($sformatf("s_axil_bresp %b, rresp %b, rdata %08h not zero after the control reset",
+                         snap_bresp, snap_rresp, snap_rdata));
+        end
+      end
+
+      // Note how long each address channel has been offered
+      if (snap_arvalid !== 1'b1) begin
+        read_offer_since = NEVER;
+      end else if (read_offer_since == NEVER) begin
+        read_offer_since = cycle - 1;
+      end
+      if (snap_awvalid !== 1'b1 || snap_wvalid !== 1'b1 || (write_address & 16'hFFFC) == ADDR_COMMIT) begin
+        write_offer_since = NEVER;
+      end else if (write_offer_since == NEVER) begin
+        write_offer_since = cycle - 1;
+      end
+
+      // AXI4-Lite ready after ctl_rst_n is released, for a transfer offered in time to be
+      // taken by the bound
+      if (ctl_rst_n && ctl_rise_pending) begin
+        if (snap_arready === 1'b1 || snap_awready === 1'b1) begin
+          $display("cycle %0d: AXI4-Lite ready rose %0d cycles after ctl_rst_n was released", cycle, cycle - 1 - ctl_rise_cycle);
+          ctl_ready_checks++;
+          ctl_rise_pending = 1'b0;
+        end else if (cycle - 1 - ctl_rise_cycle >= CTL_RISE_MAX) begin
+          if (read_offer_since <= ctl_rise_cycle + CTL_RISE_MAX - 2 || write_offer_since <= ctl_rise_cycle + CTL_RISE_MAX - 2) begin
+            fail($sformatf("AXI4-Lite ready still low %0d cycles after ctl_rst_n was released", cycle - 1 - ctl_rise_cycle));
+            ctl_ready_checks++;
+          end
+          ctl_rise_pending = 1'b0;
+        end
+      end
+
+      // Drive scan_in at random
+      scan_state ^= scan_state << 13;
+      scan_state ^= scan_state >> 17;
+      scan_state ^= scan_state << 5;
+      scan_in <= scan_state[15:0];
+
       // Input slots lost to something other than the pacing of LANES below 9, where a
       // slot is two cycles
       if (snap_s_tvalid !== 1'b1 || !rst_n) begin
@@ -516,7 +595,7 @@ module ccm_tb;
 
       // Input handshake
       if (input_handshake) begin
-        if (!rst_n && cycle - core_fall_cycle >= CORE_ASSERT_GRACE) begin
+        if (!rst_n && cycle - 1 - core_fall_cycle >= CORE_ASSERT_MAX) begin
           fail("pixel accepted during core reset");
         end
         if (lanes < 9 && last_accept == cycle - 1) begin
@@ -575,7 +654,7 @@ module ccm_tb;
       if (snap_m_tready === 1'b0) begin
         ready_run_start = cycle + 1;
       end
-      if (held_output && rst_n && cycle - core_fall_cycle > CORE_ASSERT_GRACE + 2) begin
+      if (held_output && rst_n && cycle - core_fall_cycle > CORE_ASSERT_MAX + 2) begin
         if (snap_m_tvalid !== 1'b1 || {snap_m_tuser, snap_m_tlast, snap_m_tdata} !== held_value) begin
           fail("m_axis output changed while it waited for m_axis_tready");
         end
@@ -701,11 +780,18 @@ module ccm_tb;
         both_fall_cycle = cycle;
       end
       if (!rst_n && !ctl_rst_n && (core_next || ctl_next)) begin
+        if (powered_up) begin
+          $display("cycle %0d: ctl_clk_out stopped %0d cycles after both resets were asserted", cycle,
+                   (last_pulse < both_fall_cycle) ? 0 : last_pulse + 1 - both_fall_cycle);
+        end
         both_rise_cycle = cycle;
         start_seen = NEVER;
       end
       if (!ctl_rst_n && ctl_next) begin
         ctl_rise_cycle = cycle;
+        ctl_rise_pending = 1'b1;
+        shown_bresp = '0;
+        shown_read = '0;
         $display("cycle %0d: ctl_rst_n released", cycle);
       end
       if (!rst_n && core_next) begin
@@ -779,7 +865,7 @@ module ccm_tb;
     if (ctl_clk_out === 1'b1 && !finished) begin
       ctl_edge_before = ctl_edge;
       ctl_edge = cycle;
-      window = !ctl_rst_n || (cycle - ctl_rise_cycle <= CTL_GRACE) || !powered_up;
+      window = !ctl_rst_n || (cycle - 1 - ctl_rise_cycle <= CTL_RISE_MAX) || !powered_up;
 
       // Levels and unknowns
       if (!window) begin
@@ -789,11 +875,6 @@ module ccm_tb;
       end
       if (!window && snap_awready !== snap_wready) begin
         fail("s_axil_awready and s_axil_wready differ");
-      end
-      if (!ctl_rst_n && rst_n && cycle - ctl_fall_cycle >= CTL_GRACE) begin
-        if ({snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid} !== 5'b0) begin
-          fail($sformatf("AXI4-Lite outputs %b while ctl_rst_n is asserted", {snap_awready, snap_wready, snap_arready, snap_bvalid, snap_rvalid}));
-        end
       end
 
       // Drop the responses that a control reset cancelled once it is released
@@ -816,6 +897,20 @@ module ccm_tb;
       if (!window && previous_rvalid_held && (snap_rvalid !== 1'b1 || {snap_rresp, snap_rdata} !== previous_read)) begin
         fail("s_axil_rvalid or its data changed before s_axil_rready");
       end
+
+      // Response values keep the last response while the valids are low
+      if (snap_bvalid === 1'b1) begin
+        shown_bresp = snap_bresp;
+      end else if (!window && snap_bresp !== shown_bresp) begin
+        fail($sformatf("s_axil_bresp is %b while s_axil_bvalid is low, after a response of %b", snap_bresp, shown_bresp));
+      end
+      if (snap_rvalid === 1'b1) begin
+        shown_read = {snap_rresp, snap_rdata};
+      end else if (!window && {snap_rresp, snap_rdata} !== shown_read) begin
+        fail($sformatf("s_axil_rresp and rdata are %b %08h while s_axil_rvalid is low, after a response of %b %08h",
+                       snap_rresp, snap_rdata, shown_read[33:32], shown_read[31:0]));
+      end
+
       previous_bvalid_held = snap_bvalid === 1'b1 && snap_bready !== 1'b1;
       previous_bresp = snap_bresp;
       previous_rvalid_held = snap_rvalid === 1'b1 && snap_rready !== 1'b1;
@@ -917,7 +1012,7 @@ module ccm_tb;
         if (!(snap_awvalid === 1'b1 && snap_awready === 1'b1 && snap_wvalid === 1'b1 && snap_wready === 1'b1)) begin
           fail("write address and data handshakes at different edges");
         end
-        if (!ctl_rst_n && cycle - ctl_fall_cycle >= CTL_GRACE) begin
+        if (!ctl_rst_n && cycle - 1 - ctl_fall_cycle >= CTL_ASSERT_MAX) begin
           fail("write accepted during control reset");
         end
         if (expect_tail - expect_head > 0 && expect_epoch[(expect_tail - 1) % RESPONSE_SLOTS] == ctl_epoch) begin
@@ -955,6 +1050,9 @@ module ccm_tb;
 
       // Read handshake
       if (snap_arvalid === 1'b1 && snap_arready === 1'b1) begin
+        if (!ctl_rst_n && cycle - 1 - ctl_fall_cycle >= CTL_ASSERT_MAX) begin
+          fail("read accepted during control reset");
+        end
         if (read_outstanding && read_epoch == ctl_epoch) begin
           fail("read accepted before the previous read data was taken");
         end
@@ -1025,12 +1123,15 @@ module ccm_tb;
     end
   endtask
 
-  // AXI4-Lite read, checked by the monitor
+  // AXI4-Lite read, checked by the monitor; one marked THROUGH_RESET is offered during a
+  // control reset and held until it is accepted after the release
   task automatic axi_read(input logic [127:0] record, output bit done);
     int handshakes;
     int epoch;
+    bit held;
     done = 1'b0;
-    if (!ctl_rst_n) begin
+    held = (field(record, 118, 6) & THROUGH_RESET) != 0;
+    if (!ctl_rst_n && !held) begin
       return;
     end
     epoch = ctl_epoch;
@@ -1045,11 +1146,14 @@ module ccm_tb;
     @(negedge clk);
     s_axil_araddr = record[111:96];
     s_axil_arvalid = 1'b1;
-    wait (read_handshakes > handshakes || !ctl_rst_n);
+    wait (read_handshakes > handshakes || (!ctl_rst_n && !held));
     if (read_handshakes > handshakes) begin
       @(negedge clk);
     end
     s_axil_arvalid = 1'b0;
+    if (held) begin
+      epoch = read_epoch;
+    end
     wait (reads_done > handshakes || ctl_epoch != epoch);
     done = ctl_epoch == epoch;
   endtask
@@ -1346,6 +1450,8 @@ module ccm_tb;
     if (accepted_total == 0) begin
       fail("no pixel was sent");
     end
+    $display("reset delays judged: %0d core and %0d control assertions, %0d control releases",
+             core_assert_checks, ctl_assert_checks, ctl_ready_checks);
     if (commit_slot_checks > 0) begin
       $display("%0d commits were seen to take one input slot each", commit_slot_checks);
     end
