@@ -24,6 +24,12 @@ proc read_constraints {} {
   if {[llength $misses] > 0} {
     stop_flow "constraints name objects that the design lacks:\n[join $misses \n]"
   }
+  # Drop the setup checks from a free scan enable, which is constant in functional mode and shifts at 10 ns.
+  # It is left free only so that repair sees the shift paths' hold, and its setup at the core clock would pull
+  # repair toward the clock gates' test enables.
+  if {[info exists ::sdc_scan_en_free] && $::sdc_scan_en_free} {
+    set_false_path -setup -from [get_ports $::scan_enable_port]
+  }
 }
 
 # Check the constraints, and stop on any endpoint that they leave untimed
@@ -42,10 +48,21 @@ proc check_constraints {file} {
   puts "check_setup: [llength $warnings] warnings, listed in $file"
 }
 
-# Read the slow corner
-proc read_views {} {
-  foreach file $::liberty_files {
-    read_liberty $file
+# Read the views of one corner or several (SS, FF, TT), the slow one by default
+# The macro has one view, which serves every corner.
+proc read_views {{corners SS}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    foreach file $::liberty_files {
+      set file [string map [list _SS_ _${corner}_] $file]
+      if {[llength $corners] > 1} {
+        read_liberty -corner [string tolower $corner] $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -56,19 +73,27 @@ proc set_layer_values {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  # Estimate clock wires on their own layer, since the platform's value (51 ohm/um) is over twice that of M5.
+  set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
 }
 
 # Open the database of an earlier stage, with its views and constraints
-proc open_stage {name} {
+# Stages from 8 on hold the clock tree. Their port budgets count from the register nearest the clocks' mean
+# arrival, which the constraints pick as they are read, so the wires are estimated first.
+proc open_stage {name {corners SS}} {
   set file [stage_file $name odb]
   if {![file exists $file]} {
     stop_flow "$file not found: run the earlier stage first"
   }
-  read_views
+  read_views $corners
   read_db $file
-  read_constraints
   set_layer_values
+  if {[regexp {^(\d+)_} $name -> number] && $number >= $::first_clocked_stage} {
+    set ::clock_tree_built 1
+    estimate_parasitics -placement
+  }
+  read_constraints
 }
 
 # Save the stage for the next one, and as DEF for other tools
@@ -159,4 +184,55 @@ proc check_supply_pins {} {
     stop_flow "[llength $open] supply pins unconnected, first [lrange $open 0 9]"
   }
   puts "every supply pin is connected"
+}
+
+# Put hold buffers into the channel fence of the cells they drive, and report how full each fence is
+# Repair puts its buffers in no group, and a fence is exclusive, so legalizing would push the hold buffers in front
+# of the SRAM inputs out of the channel. A buffer that drives another one is taken on the next pass.
+proc join_channel_fences {pattern} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp $pattern [$inst getName]]} {
+        continue
+      }
+      set groups {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+              set group [[$load getInst] getGroup]
+              lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+            }
+          }
+        }
+      }
+      set groups [lsort -unique $groups]
+      if {[llength $groups] == 1 && $groups ne "none"} {
+        [$block findGroup $groups] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "$joined buffers joined the channel fences of their loads"
+  foreach region [$block getRegions] {
+    set fence 0.0
+    foreach box [$region getBoundaries] {
+      set fence [expr {$fence + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+    set area 0.0
+    set cells 0
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr cells
+      }
+    }
+    puts [format "%s fence: %d cells, %.0f%% of %.0f um2" [$region getName] $cells [expr {100 * $area / $fence}] $fence]
+  }
 }

@@ -115,8 +115,42 @@ set scan_twins {
   DFFLQNx3_ASAP7_75t_L SDFLx3_ASAP7_75t_L
 }
 set scan_enable_port scan_en
+set scan_chain_count 16
+# Chains run west to east through 2 um columns, a few flops each, in alternating direction.
+set scan_column_width 2.0
+set reset_ports {rst_n ctl_rst_n}
+# Leave scan_en free in the flow's timing, so that repair also holds the shift paths; sign-off fixes it in each mode.
+set sdc_scan_en_free 1
+set scan_enable_fanout_limit 32
+set scan_enable_buffer BUFx4_ASAP7_75t_L
 
 # Placement
 set place_density 0.62
 set repair_margin 20
 set fanout_limit 32
+
+# Clock tree
+set first_clocked_stage 8
+set clock_port clk
+set divider_gate u_clock_div.u_gate.u_icg
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_max_skew 30
+# Leaves aim at 60 ps of slew at SS, which keeps the clock pins under the 60 ps limit at TT.
+set clock_max_slew 60
+# ctl_clk_out leaves after the control registers' mean clock, since its output delay counts from there.
+set forward_buffer BUFx4_ASAP7_75t_L
+set forward_clock_lag 30
+# Hold is repaired again once the wires are routed, so the margin here is small.
+set hold_margin 5
+set slvt_limit 0.32
+# Each macro is clocked from a buffer of its own, fed from a tree net within 120 um, so that at the fast corner
+# its late clock comes macro_clock_lead before the mean early clock of the registers that drive it.
+# The fast corner binds the SRAM inputs' hold, and the lead shrinks there on routed wires, where the long feed
+# counts more: at a lead set at the slow corner, the inputs missed hold by 7 ps at the fast one after global
+# routing. The read registers' hold at the slow corner bounds the lead from above.
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_lead 50
+set clock_feed_reach 120
+set clock_feed_delay 20

@@ -21,6 +21,9 @@ def read_settings(path):
             match = re.match(r"^set (\w+) ([^\s{\[]+)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+            match = re.match(r"^set (\w+) \{([^{}]*)\}\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     lefs = re.findall(r"\blef ([\w.]+\.lef)\]", open(path).read())
     settings["lef_files"] = lefs + [settings["macro_master"] + ".lef"]
     return settings
@@ -40,6 +43,24 @@ def read_lef_sizes(files):
     return sizes
 
 
+def read_lef_outputs(files):
+    """Output pins of each cell, as {master: set of pin names}."""
+    outputs = {}
+    for path in files:
+        macro = pin = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                    outputs.setdefault(macro, set())
+                elif words[:1] == ["PIN"] and macro:
+                    pin = words[1]
+                elif words[:2] == ["DIRECTION", "OUTPUT"] and macro and pin:
+                    outputs[macro].add(pin)
+    return outputs
+
+
 def def_sections(path):
     """Split a DEF into its header statements and named sections of statements."""
     text = open(path).read()
@@ -50,7 +71,8 @@ def def_sections(path):
         words = statement.split()
         if not words:
             continue
-        if words[0] == "END" and current and len(words) > 1 and words[1] == current:
+        # A section's END shares a statement with what follows it, also after sections that are not kept
+        if words[0] == "END" and len(words) > 1 and (words[1] == current or current is None):
             current = None
             words = words[2:]
             if not words:
@@ -93,7 +115,8 @@ class Layout:
         self.pins = []
         for words in self.sections.get("PINS", []):
             entry = {"name": words[1], "layer": None, "rect": None, "at": None,
-                     "use": words[words.index("USE") + 1] if "USE" in words else "SIGNAL"}
+                     "use": words[words.index("USE") + 1] if "USE" in words else "SIGNAL",
+                     "direction": words[words.index("DIRECTION") + 1] if "DIRECTION" in words else "INPUT"}
             for index, word in enumerate(words):
                 if word == "LAYER":
                     entry["layer"] = words[index + 1]
@@ -101,6 +124,14 @@ class Layout:
                 elif word in ("PLACED", "FIXED"):
                     entry["at"] = (int(words[index + 2]), int(words[index + 3]))
             self.pins.append(entry)
+
+        self.nets = {}
+        for words in self.sections.get("NETS", []):
+            connections = []
+            for index, word in enumerate(words[:-3]):
+                if word == "(" and words[index + 3] == ")":
+                    connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
+            self.nets[words[1].replace("\\", "")] = connections
 
     def um(self, value):
         return value / self.dbu
@@ -161,11 +192,190 @@ def wire_rects(layout, section, widths):
     return found
 
 
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+SCAN_FLOP = re.compile(r"^SDF")
+LOCKUP = re.compile(r"^DLL")
+
+
+class Netlist:
+    """Connectivity of a DEF, with each pin's net and each net's driver."""
+
+    def __init__(self, layout, outputs):
+        self.master = {c["name"]: c["master"] for c in layout.components}
+        port_outputs = {p["name"].replace("\\", "") for p in layout.pins if p["direction"] == "OUTPUT"}
+        self.net_of = {}
+        self.driver = {}
+        self.loads = {}
+        for net, connections in layout.nets.items():
+            self.loads[net] = []
+            for comp, pin in connections:
+                self.net_of[(comp, pin)] = net
+                if comp == "PIN":
+                    if pin in port_outputs:
+                        self.loads[net].append((comp, pin))
+                    else:
+                        self.driver[net] = (comp, pin)
+                elif pin in outputs.get(self.master.get(comp, ""), ()):
+                    self.driver[net] = (comp, pin)
+                else:
+                    self.loads[net].append((comp, pin))
+
+    def input_of(self, comp):
+        """The net at a pass-through cell's input."""
+        for pin in ("A", "CLK"):
+            if (comp, pin) in self.net_of:
+                return self.net_of[(comp, pin)]
+        return None
+
+    def scan_loads(self, net):
+        """Scan inputs, lockup latch inputs and ports reached from a net through buffers and inverters."""
+        found = []
+        pending = [net]
+        seen = set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for comp, pin in self.loads.get(current, []):
+                master = self.master.get(comp, "")
+                if comp == "PIN":
+                    if pin.startswith("scan_out["):
+                        found.append((comp, pin))
+                elif SCAN_FLOP.match(master) and pin == "SI":
+                    found.append((comp, pin))
+                elif LOCKUP.match(master) and pin == "D":
+                    found.append((comp, pin))
+                elif PASS_THROUGH.match(master):
+                    output = self.net_of.get((comp, "Y"))
+                    if output:
+                        pending.append(output)
+        return found
+
+    def clock_domain(self, comp, divider_gate, clock_port):
+        net = self.net_of.get((comp, "CLK"))
+        for _ in range(64):
+            if net is None or net not in self.driver:
+                return None
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return "clk" if pin == clock_port else None
+            if source == divider_gate:
+                return "ctl_clk"
+            net = self.input_of(source)
+        return None
+
+    def samples_port(self, comp, ports):
+        """Whether a flop's D comes from one of the ports, through buffers only."""
+        net = self.net_of.get((comp, "D"))
+        for _ in range(16):
+            if net is None or net not in self.driver:
+                return False
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return pin in ports
+            if not PASS_THROUGH.match(self.master.get(source, "")):
+                return False
+            net = self.input_of(source)
+        return False
+
+
+def read_chain_file(path):
+    """Chains as written by the stitch, {index: [flop names]}."""
+    chains = {}
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                current = int(words[1])
+                chains[current] = []
+            elif current is not None and len(words) == 1:
+                chains[current].append(words[0])
+            else:
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+    return chains
+
+
+def check_chains(layout, outputs, settings, chain_file=None):
+    netlist = Netlist(layout, outputs)
+    count = int(settings["scan_chain_count"])
+    divider_gate = settings["divider_gate"]
+    clock_port = settings["clock_port"]
+    reset_ports = set(re.findall(r"\w+", settings.get("reset_ports", "")))
+    flops = {name for name, master in netlist.master.items() if SCAN_FLOP.match(master)}
+    placed = {}
+    traced = {}
+    broken = []
+    ends = []
+    mixed = []
+    lengths = []
+    for index in range(count):
+        port = f"scan_in[{index}]"
+        net = netlist.net_of.get(("PIN", port))
+        chain = []
+        domains = []
+        while True:
+            loads = netlist.scan_loads(net) if net else []
+            if len(loads) != 1:
+                broken.append(f"chain {index} after {chain[-1] if chain else port}: {len(loads)} scan loads")
+                break
+            comp, pin = loads[0]
+            if comp == "PIN":
+                if pin != f"scan_out[{index}]":
+                    broken.append(f"chain {index} ends at {pin}")
+                break
+            if comp in placed or len(chain) > len(flops):
+                broken.append(f"chain {index} meets {comp} twice")
+                break
+            if SCAN_FLOP.match(netlist.master[comp]):
+                placed[comp] = index
+                chain.append(comp)
+                domain = netlist.clock_domain(comp, divider_gate, clock_port)
+                if domain is None:
+                    broken.append(f"chain {index}: clock of {comp} not traced")
+                if domains and domains[-1] not in (domain, "lockup"):
+                    mixed.append(f"chain {index}: {domains[-1]} to {domain} at {comp} without a lockup latch")
+                domains.append(domain)
+                net = netlist.net_of.get((comp, "QN"))
+            else:
+                domains.append("lockup")
+                net = netlist.net_of.get((comp, "Q"))
+        if chain and netlist.samples_port(chain[-1], reset_ports):
+            ends.append(f"chain {index} ends on {chain[-1]}")
+        names = sorted({d for d in domains if d != "lockup"})
+        lengths.append(len(chain))
+        traced[index] = chain
+        print(f"      chain {index}: {len(chain)} flops on {', '.join(map(str, names)) or 'no clock'}", flush=True)
+
+    report("scan chains", not broken and len(lengths) == count,
+           f"{count} chains from scan_in to scan_out, {min(lengths)} to {max(lengths)} flops"
+           if not broken else f"{len(broken)} faults, first {broken[:3]}")
+    missing = sorted(flops - set(placed))
+    report("every scan flop on one chain", not missing and len(placed) == len(flops),
+           f"{len(placed)} of {len(flops)} scan flops" + (f", first missing {missing[:3]}" if missing else ""))
+    report("chain ends", not ends and not broken,
+           "; ".join(ends) if ends else "chains broken, ends not judged" if broken
+           else "no chain ends on a synchronizer's first stage")
+    report("clock domains in chains", not mixed and not broken,
+           f"{len(mixed)} changes, first {mixed[:2]}" if mixed else "chains broken, not judged" if broken
+           else "no chain changes clock without a lockup latch")
+    if chain_file:
+        written = read_chain_file(chain_file)
+        differ = [index for index in range(count) if written.get(index) != traced.get(index)]
+        report("chain order file", not differ and len(written) == count,
+               f"{chain_file} lists the traced order of all {count} chains" if not differ
+               else f"chains {differ[:4]} differ from {chain_file}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--chains", help="chain order written by the stitch, to compare with the traced chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -271,6 +481,10 @@ def main():
     scan = [c for c in placed.components if c["master"].startswith("SDF")]
     report("scan flops", not plain and scan,
            f"{len(scan)} scan flops, {len(plain)} plain flops" + (f", first {plain[:3]}" if plain else ""))
+
+    # Scan chains
+    outputs = read_lef_outputs([os.path.join(lef_dir, name) for name in settings["lef_files"]])
+    check_chains(placed, outputs, settings, args.chains)
 
     # Routing layers
     layer_number = lambda name: int(name[1:]) if re.fullmatch(r"M\d+", name) else 0

@@ -1,0 +1,247 @@
+# Clock tree
+
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+open_stage 7_placed {SS FF}
+set block [ord::get_db_block]
+set report_dir [file join $layout_dir reports]
+file mkdir $report_dir
+
+# Find the nets of a tree, through buffers and inverters only
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      lappend found $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Arrival of the rising clock at a pin, early or late at one corner, or nothing where no clock arrives
+proc clock_arrival {pin corner side} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    return {}
+  }
+  return [expr {$side eq "early" ? $early : $late}]
+}
+
+# Find the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Centre of a pin
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move the divider next to the clock pin, where the tree starts
+# ctl_clk then branches off near the root, and the builder balances its branch against the rest.
+set clock_pin [$block findBTerm $clock_port]
+lassign [pin_centre $clock_pin] pin_x pin_y
+set core [$block getCoreArea]
+set divider_y [expr {max($pin_y, [$core yMin]) + [dbu 1.08]}]
+set divider {}
+foreach inst [$block getInsts] {
+  if {[string match u_clock_div.* [$inst getName]]} {
+    $inst setLocation $pin_x $divider_y
+    $inst setPlacementStatus PLACED
+    lappend divider [$inst getName]
+  }
+}
+puts "moved [llength $divider] divider cells to [format %.2f [microns $pin_x]] um on the south edge"
+detailed_placement
+estimate_parasitics -placement
+
+# Take the macros off the clock, to hang them on the register tree once it is built
+# The tree builder would put them on a macro tree of their own, clocked apart from their address and read registers.
+set macro_pins {}
+foreach macro [find_macros] {
+  set pin [$macro findITerm clk]
+  lappend macro_pins $pin
+  $pin disconnect
+}
+
+# Build one tree from the clock pin, with the control clock as a balanced branch
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+report_clock_skew -digits 1 > [file join $report_dir clock_skew_built.rpt]
+
+# Find the tree net whose driver's arrival comes nearest an aim, among those within reach of a point
+proc net_near_arrival {nets aim x y corner} {
+  set best "NULL"
+  set best_error inf
+  foreach net $nets {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > [dbu $::clock_feed_reach]} {
+      continue
+    }
+    set arrival [clock_arrival [sta::db_to_sta_pin $driver] $corner late]
+    if {$arrival eq ""} {
+      continue
+    }
+    set error [expr {abs($arrival - $aim)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Feed a buffer from the tree net that brings a sink pin nearest an aim
+# The first choice takes an estimate of the buffer and its wire, the second the delay measured behind the first.
+proc feed_by_arrival {buffer sink nets aim x y corner} {
+  set delay $::clock_feed_delay
+  foreach pass {estimated measured} {
+    set source [net_near_arrival $nets [expr {$aim - $delay}] $x $y $corner]
+    if {$source eq "NULL"} {
+      stop_flow "no tree net within $::clock_feed_reach um of [$buffer getName]"
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $source
+    estimate_parasitics -placement
+    set start [clock_arrival [sta::db_to_sta_pin [net_driver $source]] $corner late]
+    set arrival [clock_arrival [sta::db_to_sta_pin $sink] $corner late]
+    if {$start eq "" || $arrival eq ""} {
+      stop_flow "no clock arrives at [$buffer getName]"
+    }
+    set delay [expr {$arrival - $start}]
+  }
+  return [list $source $arrival]
+}
+
+# Give each macro a buffer of its own beside its clock pin, fed from the tree net that puts the macro's late clock
+# macro_clock_lead before the mean early clock of the registers in front of it, at the fast corner
+# The lead meets the SRAM inputs' 55 ps hold without buffers, and the address path, registered at the macro pins,
+# can spare it. The read data, with its 218 ps access, keeps its hold at the read registers.
+# The pins sit at the macros' north ends, far from the ungated part of the tree.
+estimate_parasitics -placement
+set root [$clock_pin getNet]
+set core_nets [tree_nets $root]
+puts "clk tree: [llength $core_nets] nets before the clock gates"
+foreach pin $macro_pins {
+  set macro [$pin getInst]
+  set bank [bank_of $macro]
+
+  # Aim at the mean early arrival of the registers that drive the macro's inputs at the fast corner, less the lead
+  set arrivals {}
+  foreach input [$macro getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL" || $input eq $pin} {
+      continue
+    }
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set clock [[$driver getInst] findITerm CLK]
+      if {$clock ne "NULL"} {
+        lappend arrivals {*}[clock_arrival [sta::db_to_sta_pin $clock] ff early]
+        break
+      }
+      set net [[$driver getInst] findITerm A]
+      if {$net eq "NULL" || [$net getNet] eq "NULL"} {
+        break
+      }
+      set net [$net getNet]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    stop_flow "no registers found in front of [$macro getName]"
+  }
+  set aim [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
+
+  # Place the macro's buffer below its pin
+  lassign [pin_centre $pin] x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_$bank"]
+  set net [odb::dbNet_create $block "macro_clock_$bank"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x [expr {$y - [dbu 2.16]}]
+  $buffer setPlacementStatus PLACED
+  [$block findGroup "channel_[expr {$bank / 2}]"] addInst $buffer
+
+  lassign [feed_by_arrival $buffer $pin $core_nets $aim $x $y ff] source arrival
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "bank %d clock from %s at %.1f ps, %.1f ps ahead of its address and data registers (fast corner)" \
+    $bank [$source getName] $arrival [expr {$aim + $macro_clock_lead - $arrival}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Forward ctl_clk through a buffer of its own, fed from the ctl_clk tree net that brings the port
+# forward_clock_lag behind the mean of the control registers
+# The port's output delay counts from that mean, and its hold check wants the forwarded edge no earlier.
+set gate [$block findInst $divider_gate]
+if {$gate eq "NULL"} {
+  stop_flow "divider gate $divider_gate not found"
+}
+set control_nets [tree_nets [[$gate findITerm GCLK] getNet]]
+puts "ctl_clk tree: [llength $control_nets] nets before the clock gates"
+set forward_port [$block findBTerm ctl_clk_out]
+set port_net [$forward_port getNet]
+set forward "NULL"
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+    set forward [$iterm getInst]
+  }
+}
+if {$forward eq "NULL"} {
+  set forward [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] ctl_clk_forward]
+  set port_net [odb::dbNet_create $block ctl_clk_forward]
+  $forward_port disconnect
+  $forward_port connect $port_net
+  [$forward findITerm Y] connect $port_net
+}
+# Choose the feed from arrivals taken before the buffer is touched, since the timer loses the forwarded clock
+# while the buffer's input is reconnected.
+lassign [pin_centre $forward_port] x y
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock ctl_clk -edge_triggered] -filter "name == CLK"] {
+  lappend arrivals {*}[clock_arrival $pin ss late]
+}
+set aim [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $forward_clock_lag}]
+set source [net_near_arrival $control_nets [expr {$aim - $clock_feed_delay}] $x $y ss]
+if {$source eq "NULL"} {
+  stop_flow "no ctl_clk tree net within $clock_feed_reach um of ctl_clk_out"
+}
+set arrival [clock_arrival [sta::db_to_sta_pin [net_driver $source]] ss late]
+set input [$forward findITerm A]
+$input disconnect
+$input connect $source
+$forward swapMaster [[ord::get_db] findMaster $forward_buffer]
+$forward setLocation $x [expr {$y + [dbu 1.08]}]
+$forward setPlacementStatus PLACED
+set_dont_touch [get_cells [$forward getName]]
+puts [format "ctl_clk_out buffer %s (%s) fed from %s at %.1f ps, %.1f ps behind the mean control register (slow corner, late)" \
+  [$forward getName] $forward_buffer [$source getName] $arrival [expr {$arrival - $aim + $forward_clock_lag}]]
+detailed_placement
+
+save_stage 8_1_tree
