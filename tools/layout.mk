@@ -12,7 +12,7 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_PICTURE := $(LAYOUT_DIR)/ccm_placed.png
 LAYOUT_ENV := BUILD=$(BUILD) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
 
-.PHONY: layout layout-place layout-report layout-picture layout-picture-doc floorplan-check layout-clean
+.PHONY: layout layout-place layout-cts layout-report cts-check clock-report layout-picture layout-picture-doc floorplan-check layout-clean
 
 # Run one stage script in laypnr, log it and record its wall time
 define layout_stage
@@ -21,7 +21,7 @@ define layout_stage
 	@$(LAYOUT_ENV) /usr/bin/time -f "$(1) %e s" -a -o $(LAYOUT_DIR)/logs/times.txt \
 	  $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl \
 	  > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
-	@grep -h "^FLOW\|^saved\|^wns\|^tns\|^placed utilization\|^electrical\|^Percentage\|registers drive" $(LAYOUT_DIR)/logs/$(1).log || true
+	@grep -h "^FLOW\|^saved\|^wns\|^tns\|^placed utilization\|^electrical\|^Percentage\|registers drive\|^chain\|^scan\|^clk tree\|^ctl_clk\|^bank\|^moved\|^before\|^after\|^SLVT\|^hold buffers\|fence:\|joined\|^shift" $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc)
@@ -42,8 +42,23 @@ $(LAYOUT_DIR)/5_taps.odb: flow/taps.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/4_pdn.odb
 $(LAYOUT_DIR)/6_scan.odb: flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_taps.odb
 	$(call layout_stage,scan)
 
-$(LAYOUT_DIR)/7_placed.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_scan.odb
+$(LAYOUT_DIR)/7_1_global.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_scan.odb
+	$(call layout_stage,global_place)
+
+$(LAYOUT_DIR)/7_2_stitched.odb $(LAYOUT_DIR)/scan_chains.txt &: flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_1_global.odb
+	$(call layout_stage,scan_stitch)
+
+$(LAYOUT_DIR)/7_placed.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_2_stitched.odb
 	$(call layout_stage,place)
+
+$(LAYOUT_DIR)/8_1_tree.odb: flow/cts.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_placed.odb
+	$(call layout_stage,cts)
+
+$(LAYOUT_DIR)/8_2_shift.odb: flow/cts_shift.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_1_tree.odb constraints/ccm_shift.sdc
+	$(call layout_stage,cts_shift)
+
+$(LAYOUT_DIR)/8_cts.odb: flow/cts_repair.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_2_shift.odb
+	$(call layout_stage,cts_repair)
 
 $(LAYOUT_DIR)/reports/summary.log: flow/report.tcl flow/fanout.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_placed.odb
 	$(call layout_stage,report)
@@ -53,12 +68,30 @@ layout-place: $(LAYOUT_DIR)/7_placed.odb
 
 layout-report: $(LAYOUT_DIR)/reports/summary.log
 
+layout-cts: $(LAYOUT_DIR)/8_cts.odb
+
 layout: layout-report floorplan-check layout-picture
 
 # Hold the placed design to the floorplan and scan targets
 floorplan-check: $(LAYOUT_DIR)/7_placed.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/7_placed.def \
-	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# Hold the clocked layout to the same targets, chains included
+cts-check: $(LAYOUT_DIR)/8_cts.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/8_cts.def \
+	  --floorplan-def $(LAYOUT_DIR)/1_floorplan.def --settings flow/settings.tcl --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# Measure the clocks at each corner in a session of its own, then judge the figures
+$(LAYOUT_DIR)/reports/clock_%.txt: flow/clock_report.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/8_cts.odb
+	@mkdir -p $(LAYOUT_DIR)/logs
+	@echo "layout: clock_report $*"
+	@$(LAYOUT_ENV) CLOCK_CORNER=$* /usr/bin/time -f "clock_report_$* %e s" -a -o $(LAYOUT_DIR)/logs/times.txt \
+	  $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/clock_report.tcl \
+	  > $(LAYOUT_DIR)/logs/clock_report_$*.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/clock_report_$*.log; exit 1; }
+
+clock-report: $(foreach corner,SS FF TT,$(LAYOUT_DIR)/reports/clock_$(corner).txt)
+	$(PYTHON) scripts/clock_skew.py --reports $(LAYOUT_DIR)/reports
 
 # Draw the placed layout in openroad from the DEF, since laypnr draws no picture and writes a database openroad can't read
 $(LAYOUT_PICTURE): flow/picture.tcl $(LAYOUT_DIR)/7_placed.odb
@@ -75,5 +108,5 @@ layout-picture-doc: $(LAYOUT_PICTURE)
 	cp $< doc/img/ccm_placed.png
 
 layout-clean:
-	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/ccm_placed.* \
+	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/ccm_placed.* $(LAYOUT_DIR)/scan_chains.txt \
 	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
