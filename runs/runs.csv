@@ -6,3 +6,5 @@ fanout-1,2026-12-21 08:40,make BUILD=build/fanout/step1 synth layout,duplication
 fanout-2,2026-12-21 08:45,make BUILD=build/fanout/step2 synth layout,column register copy,9,detailed placement,,,47.3,0.0,-8.0,0 (estimate),,fanout.rst
 fanout-3,2026-12-21 08:48,make BUILD=build/fanout/step3 synth layout,write target copy,9,detailed placement,42259,18677,44.6,0.0,-8.0,0 (estimate),,fanout.rst
 ci-1,2026-12-21 09:09,bash .ci/run (clean clone),reset bypass from kit cells,9,detailed placement,42640,18711,54.2,0.0,-8.0,0 (estimate),,placement.rst
+cts-1,2026-12-21 09:43,make BUILD=build/cts layout layout-cts clock-report cts-check,stitched chains and clock tree,9,clock tree and repair,48578,,10.5,0.0,5.8 (FF),,,clock_tree.rst
+ci-2,2026-12-21 09:55,bash .ci/run (clean clone),stitched chains,9,detailed placement,,18704,68.1,0.0,-8.0,0 (estimate),,placement.rst
