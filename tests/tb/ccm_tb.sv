@@ -899,14 +899,17 @@ module ccm_tb;
       end
 
       // Response values keep the last response while the valids are low
-      if (snap_bvalid === 1'b1) begin
+      // Inside a reset window the outputs are followed, not judged, because
+      // from a random start the control registers show their power-up values
+      // until the control reset reaches them.
+      if (window || snap_bvalid === 1'b1) begin
         shown_bresp = snap_bresp;
-      end else if (!window && snap_bresp !== shown_bresp) begin
+      end else if (snap_bresp !== shown_bresp) begin
         fail($sformatf("s_axil_bresp is %b while s_axil_bvalid is low, after a response of %b", snap_bresp, shown_bresp));
       end
-      if (snap_rvalid === 1'b1) begin
+      if (window || snap_rvalid === 1'b1) begin
         shown_read = {snap_rresp, snap_rdata};
-      end else if (!window && {snap_rresp, snap_rdata} !== shown_read) begin
+      end else if ({snap_rresp, snap_rdata} !== shown_read) begin
         fail($sformatf("s_axil_rresp and rdata are %b %08h while s_axil_rvalid is low, after a response of %b %08h",
                        snap_rresp, snap_rdata, shown_read[33:32], shown_read[31:0]));
       end
