@@ -179,7 +179,7 @@ foreach pin $macro_pins {
 
   # Place the macro's buffer below its pin
   lassign [pin_centre $pin] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_$bank"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_buffer_$bank"]
   set net [odb::dbNet_create $block "macro_clock_$bank"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -214,7 +214,7 @@ foreach iterm [$port_net getITerms] {
   }
 }
 if {$forward eq "NULL"} {
-  set forward [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] ctl_clk_forward]
+  set forward [odb::dbInst_create $block [[ord::get_db] findMaster $forward_buffer] ctl_clk_forward_buffer]
   set port_net [odb::dbNet_create $block ctl_clk_forward]
   $forward_port disconnect
   $forward_port connect $port_net

@@ -63,9 +63,10 @@ while {[llength $pins] > $scan_enable_fanout_limit} {
         list [lindex $entry 0] [lindex [[[lindex $entry 0] getInst] getLocation] 1]}]]
       for {set start 0} {$start < [llength $by_y]} {incr start $scan_enable_fanout_limit} {
         set run [lmap entry [lrange $by_y $start [expr {$start + $scan_enable_fanout_limit - 1}]] {lindex $entry 0}]
-        set name "scan_enable_${level}_[llength $next]"
-        set buffer [odb::dbInst_create $block $scan_master $name]
-        set net [odb::dbNet_create $block $name]
+        # Name the buffer apart from its net, since netlist and parasitic readers take a shared name for one object
+        set index "${level}_[llength $next]"
+        set buffer [odb::dbInst_create $block $scan_master "scan_enable_buffer_$index"]
+        set net [odb::dbNet_create $block "scan_enable_$index"]
         set x 0
         set y 0
         foreach pin $run {
