@@ -14,6 +14,7 @@ include tools/unit.mk
 include tools/smoke.mk
 include tools/ci.mk
 include tools/checks.mk
+include tools/route.mk
 
 # Check the reference model against hand-worked values
 model-test:

@@ -133,6 +133,36 @@ foreach {domain count} [list ctl_clk $control_chains clk $core_chains] {
   }
 }
 
+# Remove a net that drives nothing, with its driver and whatever then drives nothing in front of it
+proc remove_unloaded_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
+    }
+    set driver $iterm
+  }
+  if {$driver eq "NULL"} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded_driver $input
+  }
+}
+
 # Stitch each chain from its scan_in port to its scan_out port
 # Each scan flop has only QN, so the chain inverts at every stage, which the shift simulation takes into account.
 set chain_file [open [stage_file scan_chains txt] w]
@@ -159,16 +189,12 @@ foreach chain $chains {
     puts $chain_file "  [string map {\\ ""} [$flop getName]]"
   }
 
-  # Take the tie cell off scan_out
+  # Take the tie cell and its buffers off scan_out
+  # A net left behind would keep the port's name and, written as Verilog, drive the port a second time.
   set tied [$output getNet]
   if {$tied ne "NULL"} {
     $output disconnect
-    set iterms [$tied getITerms]
-    if {[llength [$tied getBTerms]] == 0 && [llength $iterms] == 1 &&
-        [regexp {^TIE} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [[lindex $iterms 0] getInst]
-      odb::dbNet_destroy $tied
-    }
+    remove_unloaded_driver $tied
   }
   $output connect $net
   puts "chain $index: $domain, [llength $order] flops"

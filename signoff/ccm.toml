@@ -2,9 +2,14 @@
 include = "signoff/ccm.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
+# Results of make signoff; another build folder is given with -D build=FOLDER
 [files]
-synth = "build/synth/ccm.v"
-def = "build/layout/7_placed.def"
+synth = "$build/synth/ccm.v"
+def = "$build/layout/ccm_final.def"
+gds = "$build/layout/ccm.gds"
 
 # Own model: the kit's ORs a write into the old word
 [[macro]]
@@ -25,12 +30,6 @@ scheme = "synchroniser"
 from = ["rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous inputs, each taken by a two-register synchronizer on clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers in scan test, so the reset ports act as plain data inputs"
 
 # Scan is added by the layout flow
 [[inserted]]
