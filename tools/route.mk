@@ -1,0 +1,120 @@
+# Routing, GDS and hand-off views
+
+BUILD ?= build
+LAYPNR ?= laypnr
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+SIGNOFF_JOBS ?= 4
+ROUTE_THREADS := 8
+ROUTE_FROM ?= 8_cts
+ROUTE_DIR := $(BUILD)/layout
+VIEW_DIR := $(ROUTE_DIR)/views
+FINAL_DEF := $(ROUTE_DIR)/ccm_final.def
+FINAL_GDS := $(ROUTE_DIR)/ccm.gds
+SIGNOFF_OUT ?= $(BUILD)/signoff-full
+ROUTE_COMMON := flow/settings.tcl flow/common.tcl
+ROUTE_ENV := BUILD=$(BUILD) LAYOUT_DIR=$(ROUTE_DIR) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_FROM=$(ROUTE_FROM)
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+GDS_LEFS := $(TECH_LEF) $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef
+# The platform ships no layout of fakeram_256x128, so the merge keeps its LEF outline.
+GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+VIEWS := $(addprefix $(VIEW_DIR)/,ccm.lef ccm.v ccm.sdc ccm_ss.lib ccm_ff.lib ccm_ss.spef ccm_ff.spef)
+
+.PHONY: route eco fill final views gds route-checks own-checks signoff
+
+# Run one stage script in the router's tool with the routing threads, log it and record its wall time
+define route_stage
+	@mkdir -p $(ROUTE_DIR)/logs
+	@echo "route: $(2)"
+	@$(ROUTE_ENV) $(3) /usr/bin/time -f "$(2) %e s" -a -o $(ROUTE_DIR)/logs/times.txt \
+	  $(LAYPNR) -no_splash -threads $(ROUTE_THREADS) -exit flow/$(1).tcl \
+	  > $(ROUTE_DIR)/logs/$(2).log 2>&1 || { tail -n 40 $(ROUTE_DIR)/logs/$(2).log; exit 1; }
+	@grep -h "^FLOW\|^saved\|^global route\|^electrical\|^detailed route\|^wiring\|^antenna\|^design rule\|^all \|fillers placed\|corner\|hold ends\|^added\|after the ECO" \
+	  $(ROUTE_DIR)/logs/$(2).log || true
+endef
+
+$(ROUTE_DIR)/10_routed.odb $(ROUTE_DIR)/10_routed.spef &: flow/route.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/$(ROUTE_FROM).odb
+	$(call route_stage,route,route)
+
+# Mend hold in each mode at each corner, one round a session, the forwarded clock in the first
+$(ROUTE_DIR)/10_1_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/10_routed.odb $(ROUTE_DIR)/10_routed.spef
+	$(call route_stage,eco,eco_func_ff,ECO_MODE=func ECO_CORNER=FF ECO_FROM=10_routed ECO_TO=10_1_eco)
+
+$(ROUTE_DIR)/10_2_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/10_1_eco.odb
+	$(call route_stage,eco,eco_func_ss,ECO_MODE=func ECO_CORNER=SS ECO_FROM=10_1_eco ECO_TO=10_2_eco)
+
+$(ROUTE_DIR)/10_3_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/10_2_eco.odb
+	$(call route_stage,eco,eco_shift_ss,ECO_MODE=shift ECO_CORNER=SS ECO_FROM=10_2_eco ECO_TO=10_3_eco)
+
+$(ROUTE_DIR)/10_eco.odb: flow/eco.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/10_3_eco.odb
+	$(call route_stage,eco,eco_shift_ff,ECO_MODE=shift ECO_CORNER=FF ECO_FROM=10_3_eco ECO_TO=10_eco)
+
+$(ROUTE_DIR)/11_filled.odb: flow/fill.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/10_eco.odb
+	$(call route_stage,fill,fill)
+
+$(ROUTE_DIR)/12_final.odb $(FINAL_DEF) $(ROUTE_DIR)/ccm_final.v $(ROUTE_DIR)/ccm_final.sdc $(ROUTE_DIR)/ccm_slow.spef &: \
+  flow/final.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/11_filled.odb
+	$(call route_stage,final,final_func_slow,FINAL_CORNER=slow FINAL_MODE=func)
+
+$(ROUTE_DIR)/ccm_fast.spef: flow/final.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/12_final.odb
+	$(call route_stage,final,final_func_fast,FINAL_CORNER=fast FINAL_MODE=func)
+
+$(ROUTE_DIR)/reports/final_shift_%_hold.rpt: flow/final.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/12_final.odb $(ROUTE_DIR)/ccm_%.spef
+	$(call route_stage,final,final_shift_$*,FINAL_CORNER=$* FINAL_MODE=shift)
+
+$(VIEW_DIR)/ccm_ss.lib $(VIEW_DIR)/ccm_ss.spef $(VIEW_DIR)/ccm.lef $(VIEW_DIR)/ccm.v $(VIEW_DIR)/ccm.sdc &: \
+  flow/views.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/12_final.odb $(ROUTE_DIR)/ccm_slow.spef
+	$(call route_stage,views,views_slow,VIEW_CORNER=slow)
+
+$(VIEW_DIR)/ccm_ff.lib $(VIEW_DIR)/ccm_ff.spef &: flow/views.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/12_final.odb \
+  $(ROUTE_DIR)/ccm_fast.spef
+	$(call route_stage,views,views_fast,VIEW_CORNER=fast)
+
+# Stream the final DEF with the cells' layouts
+$(FINAL_GDS): scripts/merge_gds.py $(FINAL_DEF)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --lyt $(PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --abstract fakeram_256x128 \
+	  --top ccm --out $@ > $(ROUTE_DIR)/logs/merge_gds.log 2>&1 || { tail -n 20 $(ROUTE_DIR)/logs/merge_gds.log; rm -f $@; exit 1; }
+	@grep -v "^Warning" $(ROUTE_DIR)/logs/merge_gds.log
+
+route: $(ROUTE_DIR)/10_routed.odb
+
+eco: $(ROUTE_DIR)/10_eco.odb
+
+fill: $(ROUTE_DIR)/11_filled.odb
+
+final: $(ROUTE_DIR)/12_final.odb $(ROUTE_DIR)/ccm_fast.spef $(ROUTE_DIR)/reports/final_shift_slow_hold.rpt \
+  $(ROUTE_DIR)/reports/final_shift_fast_hold.rpt
+
+views: $(VIEWS)
+
+gds: $(FINAL_GDS)
+
+# Hold the routed block to the reserved M7 bands
+route-checks: $(FINAL_DEF)
+	$(PYTHON) scripts/check_m7_bands.py --def $(FINAL_DEF) --lef $(TECH_LEF) --bands 8
+
+# Run the project's own target scripts on the routed block
+# Each writes its own PASS or FAIL; the step fails when any of them does.
+own-checks: $(FINAL_DEF) $(ROUTE_DIR)/ccm_final.v
+	status=0; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory cts-check || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory route-checks || status=1; \
+	$(PYTHON) scripts/count_cells.py $(ROUTE_DIR)/ccm_final.v || status=1; \
+	$(MAKE) --no-print-directory reset-sim-rtl || status=1; \
+	$(MAKE) --no-print-directory reset-sim-netlist RESET_NETLIST=$(ROUTE_DIR)/ccm_final.v RESET_NETLIST_NAME=final || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ROUTE_DIR)/ccm_final.v SCAN_CHAIN_FILE=$(ROUTE_DIR)/scan_chains.txt || status=1; \
+	exit $$status
+
+# Build everything to GDS, run the whole sign-off on this build folder, then the project's own scripts
+signoff: gds views final route-checks
+	signoff run signoff/ccm.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	  > $(BUILD)/signoff-full.log 2>&1; \
+	  status=$$?; tail -n 60 $(BUILD)/signoff-full.log; \
+	  $(PYTHON) scripts/check_ir.py $(SIGNOFF_OUT); ir=$$?; \
+	  $(MAKE) --no-print-directory own-checks; own=$$?; \
+	  [ $$status -eq 0 ] && [ $$ir -eq 0 ] && [ $$own -eq 0 ]
