@@ -22,7 +22,7 @@ GDS_LEFS := $(TECH_LEF) $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 VIEWS := $(addprefix $(VIEW_DIR)/,ccm.lef ccm.v ccm.sdc ccm_ss.lib ccm_ff.lib ccm_ss.spef ccm_ff.spef)
 
-.PHONY: route eco fill final views gds route-checks own-checks signoff
+.PHONY: route eco fill final views gds route-checks own-checks signoff route-picture
 
 # Run one stage script in the router's tool with the routing threads, log it and record its wall time
 define route_stage
@@ -118,3 +118,13 @@ signoff: gds views final route-checks
 	  $(PYTHON) scripts/check_ir.py $(SIGNOFF_OUT); ir=$$?; \
 	  $(MAKE) --no-print-directory own-checks; own=$$?; \
 	  [ $$status -eq 0 ] && [ $$ir -eq 0 ] && [ $$own -eq 0 ]
+
+# Draw the routed layout's signal wiring in openroad, since laypnr draws no picture
+ROUTE_PICTURE := $(ROUTE_DIR)/ccm_routed.png
+
+$(ROUTE_PICTURE): flow/picture.tcl $(FINAL_DEF)
+	PICTURE_ROUTED=1 PICTURE_WIDTH=560 PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(ROUTE_THREADS) -exit flow/picture.tcl > $(ROUTE_DIR)/logs/route_picture.log 2>&1 \
+	  || { tail -n 20 $(ROUTE_DIR)/logs/route_picture.log; exit 1; }
+
+route-picture: $(ROUTE_PICTURE)
