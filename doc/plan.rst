@@ -391,3 +391,13 @@ partial products, and each synchronized reset once per 28 loads at most. After
 placement no register drives more than 32 loads, counted through buffers and
 inverters. LVT is the base flavour. SLVT is offered to synthesis and repair on
 critical paths only, and stays below 32% of the cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 036797c ("Build the reset synchronizer bypass from
+kit cells"), the last change that the first full sign-off runs called for.
+The routed design of the clean-checkout sign-off build passed the structure,
+crossing and timing checks on this RTL. From here on, an RTL change needs a
+reason from a sign-off report, a review row or a failing test, and the run
+record that gives it.
