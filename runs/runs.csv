@@ -8,3 +8,4 @@ fanout-3,2026-12-21 08:48,make BUILD=build/fanout/step3 synth layout,write targe
 ci-1,2026-12-21 09:09,bash .ci/run (clean clone),reset bypass from kit cells,9,detailed placement,42640,18711,54.2,0.0,-8.0,0 (estimate),,placement.rst
 cts-1,2026-12-21 09:43,make BUILD=build/cts layout layout-cts clock-report cts-check,stitched chains and clock tree,9,clock tree and repair,48578,,10.5,0.0,5.8 (FF),,,clock_tree.rst
 ci-2,2026-12-21 09:55,bash .ci/run (clean clone),stitched chains,9,detailed placement,,18704,68.1,0.0,-8.0,0 (estimate),,placement.rst
+signoff-1,2026-12-21 12:47,make signoff SIGNOFF_ARGS=--record (clean clone of 5ef5f9d),frozen RTL,9,GDS and full sign-off,42640,8016,23.4,0.0,2.1,0,0 outside stock classes,signoff.rst
