@@ -29,7 +29,7 @@ case. The run records in ``runs/`` give their results.
        reset is synchronized on ``clk`` and stretched, so the control registers
        take their reset on the first ``ctl_clk`` edges after a joint release
        (see R10 for the clock during a joint reset).
-     - RUN_RESET_BOTH, RUN_RESET_CORE, RUN_RESET_CTL, four-state reset simulation
+     - ``both_resets``, ``core_reset``, ``control_reset``; four-state reset simulation (``make reset-sim``)
    * - R2
      - high
      - ``LANES`` = 9, latency 17, output always ready. A queue of 19 entries
@@ -37,7 +37,7 @@ case. The run records in ``runs/`` give their results.
        pixel rate, below the 98% target.
      - The queue holds ceil((L + 3) / cycles per pixel) entries, 20 at nine lanes
        and 11 below, and the pop-to-ready path is part of the specification.
-     - RUN_WORKLOAD (rate figure), RUN_BACKPRESSURE
+     - ``workload`` (rate figure), ``backpressure``
    * - R3
      - high
      - ``LANES`` = 5. Phase 2's z result was written at edge 14, the edge at
@@ -45,7 +45,7 @@ case. The run records in ``runs/`` give their results.
        of every pixel were wrong.
      - Phase 1 is held at edge 14 and phase 2 joins it at 15. The latency is 18
        cycles below nine lanes and 17 at nine.
-     - every run, bit-exact against the model; RUN_WORKLOAD (latency figure)
+     - every run, bit-exact against the model; ``workload`` (latency figure); a five-lane copy of the RTL passing every run (``runs/verification.rst``)
    * - R4
      - medium
      - Frames back to back with the engine disabled between them. The shadow
@@ -54,7 +54,7 @@ case. The run records in ``runs/`` give their results.
      - The configuration is captured at ``tuser`` and loaded into each stage's
        own copy when the ``tuser`` pixel reaches that stage. The enable travels
        in the delay line.
-     - RUN_FRAMES
+     - ``frame_change``
    * - R5
      - medium
      - Word 5 of node A, then words 1 and 2 of node B, sent without waiting for
@@ -63,7 +63,7 @@ case. The run records in ``runs/`` give their results.
      - The committed node is copied into a core-domain commit register, no
        write is accepted until the response is sent, and a committing word is
        not accepted while the core is in reset.
-     - RUN_COMMIT_ORDER
+     - ``commit_order``
    * - R6
      - medium
      - ``LANES`` = 5 with one-cycle gaps. A valid register gated by the incoming
@@ -72,7 +72,7 @@ case. The run records in ``runs/`` give their results.
        resetting.
      - Only data registers are gated. Valid bits, pointers, the credit count,
        counters and the phase register are never gated.
-     - four-state reset simulation; RUN_WORKLOAD and RUN_BACKPRESSURE with gaps
+     - four-state reset simulation (``make reset-sim``); ``workload``, ``gaps``
    * - R7
      - medium
      - Row count 15 in a 4-bit field made a pixel read row 14, an aliased or
@@ -80,14 +80,14 @@ case. The run records in ``runs/`` give their results.
        Counts of 0 or 1 made the last cell negative.
      - Legal ranges (2 to 16 columns, 2 to 12 rows, 2 to 10 luma nodes, shifts 0
        to 11). Writes saturate, and the model applies the same rule.
-     - RUN_REGISTERS
+     - ``registers``
    * - R8
      - medium
      - The first matrix stage held three 12 x 12 products and their sum, about
        36 partial-product rows, estimated near 1,080 ps against 1,000 ps.
      - Products are registered in carry-save form at the first matrix edge. The
        sum, final add, round, clamp and bypass follow at the second.
-     - placed timing at SS (run record of the first placement)
+     - placed timing at SS (``runs/placement.rst``); sign-off ``slack`` (``runs/signoff.rst``)
    * - R9
      - medium
      - Registers over the 32-load limit that the plan had not duplicated: the
@@ -97,7 +97,7 @@ case. The run records in ``runs/`` give their results.
      - Each synchronized reset is registered into copies of at most 32 loads,
        the phase select is copied per lane and the bypass select per colour.
      - register fanout count after placement, with the WNS before and after
-       each duplication
+       each duplication (``runs/fanout.rst``)
    * - R10
      - high
      - Both resets asserted. The plan forced the clock gate open, so
@@ -108,7 +108,7 @@ case. The run records in ``runs/`` give their results.
        while both resets are asserted, so ``ctl_clk`` stops low and never runs
        faster than 500 MHz. Unlike a phase register that keeps toggling, this
        also gives it a known value in a four-state simulation.
-     - RUN_RESET_BOTH (clock period monitor); four-state reset simulation
+     - ``both_resets`` (clock period monitor); four-state reset simulation (``make reset-sim``)
    * - R11
      - high
      - ``rst_n`` alone asserted between the acceptance of a committing word and
@@ -118,4 +118,4 @@ case. The run records in ``runs/`` give their results.
      - The commit register and its pending flag are kept through ``rst_n``. A
        cancelled write slot is sent again after the release, and the response
        follows the write.
-     - RUN_COMMIT_ORDER (core reset inside the commit window)
+     - ``commit_order`` (core reset inside the commit window)

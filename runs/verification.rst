@@ -44,3 +44,13 @@ Each new check was seen to fail on a copy of the RTL with the matching fault
 (for example ``s_axil_rdata`` not cleared by a control reset, ``m_axis_tdata``
 not zero while invalid, a commit skipped when its strobes are off), run in
 Verilator only.
+
+Five lanes
+----------
+
+R3 of the design review concerns the two-phase lanes below nine lanes. A
+copy of the RTL with the ``LANES`` default set to 5 (not committed) passed all
+12 runs in both simulators, bit-exact, with ``FIGURE rate_pct 100.00`` and
+``FIGURE latency_cycles 18`` (``make -f tools/bench.mk bench`` on that copy).
+The unit bench of the lane also runs five-lane configurations
+(``make unit``: lanes 5-0 and 5-4).
