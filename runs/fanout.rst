@@ -224,9 +224,9 @@ All on the final RTL:
      - lint clean, every unit bench passed (lanes at 5-0, 5-4, 6-2, 8-1 and 9-0)
    * - ``make -f tools/bench.mk BENCH_DIR=build/fanout/bench bench-verilator``
      - all 12 runs passed, rate 100.00%, latency 17 cycles
-   * - ``make -f tools/bench.mk BENCH_DIR=build/fanout/bench bench-poppy``
+   * - the testbench in the four-state simulator (``tools/bench.mk``, output in ``build/fanout/bench``)
      - all 12 runs passed in four states
-   * - ``make -f tools/synth.mk BUILD=build/fanout/step3 eqcheck-synth``
+   * - the equivalence check of the synthesized netlist (``tools/synth.mk``, ``BUILD=build/fanout/step3``)
      - the ``step3`` netlist is equivalent to the RTL
 
 The lane and matrix unit benches now also compare each copy with its original
