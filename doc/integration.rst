@@ -22,8 +22,8 @@ whole layout flow, into ``build/``.
      - the full layout, with the design as top cell and the kit's cells and
        SRAM macros as instances
    * - LEF
-     - an abstract of the block: outline, pins, blockages on M1 to M7, and the
-       M8 supply straps as pins
+     - an abstract of the block: outline, pins, obstructions of its wiring on
+       M1 to M7, and the M8 supply straps as pins
    * - Liberty
      - timing models at SS (0.63 V, 100 C) and FF, each written alone, from
        constraints without input drivers
@@ -48,8 +48,9 @@ below the macro row, which takes the northern 84 um of the block.
 
 A third of the M7 tracks over the block is left free for the line-buffer buses
 of the image signal processor, in eight evenly spaced vertical bands that cover
-one third of the block's width. The block's LEF shows the rest of M7 as
-blocked. The block routes no signal above M7.
+one third of the block's width. The block's LEF gives its own M7 wiring as
+obstructions, and none of them lies in the bands. The block routes no signal
+above M7.
 
 Clocks and resets
 -----------------
