@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 50,000 cells, since synthesis settings alone move the count by half
-cells = 100000
+# Twice the planned 43,000 cells, since synthesis settings alone move the count by half
+# Nine lanes, the largest count allowed, synthesize to about 43,000 cells, so that figure replaces the first estimate of 50,000.
+cells = 86000
 
 [limits]
 ir_drop_pct = 3
@@ -99,3 +100,11 @@ min = 98.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at 52% starting utilization and 1.4:1
+# About 6,300 um2 of cells and 11,236 um2 of macros need about 33,700 um2 of core and 35,300 um2 of die with its
+# 2.16 um margin. The bounds leave room for the row and track rounding of the outline.
+[[goal]]
+figure = "die_area_um2"
+min = 34000.0
+max = 36500.0
