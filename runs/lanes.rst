@@ -53,7 +53,8 @@ A lane costs about 3,100 cells and the rest of the block about 12,000, so the
 count grows by one lane's worth for each lane added. Five lanes give 27,351
 cells and nine give 42,314, 15% below the planned 50,000. No lane count in the
 allowed range comes nearer, so ``LANES`` = 9 was chosen, which also takes one
-pixel per cycle. About 12,300 of the cells are buffers that synthesis placed on
+pixel per cycle. The planned size has since been corrected to about 43,000
+cells, the count that nine lanes give. About 12,300 of the cells are buffers that synthesis placed on
 high-fanout nets. No logic was added to reach a size.
 
 Run for the nine-lane column: ``make -f tools/synth.mk BUILD=build/lead synth``
