@@ -115,3 +115,53 @@ foreach clock {clk ctl_clk} {
 }
 close $out
 puts "wrote [file join $report_dir clock_$corner.txt]"
+
+# Find the clock gate that drives a register, through buffers, or nothing for the free clock
+proc register_gate {inst} {
+  set iterm [$inst findITerm CLK]
+  set driver "NULL"
+  while {[$iterm getNet] ne "NULL"} {
+    set driver "NULL"
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set iterm [$driver findITerm A]
+  }
+  if {$driver ne "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+    return $driver
+  }
+  return "NULL"
+}
+
+# Write the latency of each unit, gated and free registers apart, with the depth of buffers below each gate
+# The divider's gate counts as the root of ctl_clk, not as a gate of its registers.
+set divider [[ord::get_db_block] findInst $divider_gate]
+set groups [dict create]
+foreach clock {clk ctl_clk} {
+  dict for {pin latency} $latencies($clock) {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set gate [register_gate [[ord::get_db_block] findInst $name]]
+    set kind [expr {$gate eq "NULL" || $gate eq $divider ? "free" : "gated"}]
+    set path [split [string map {\\ ""} $name] .]
+    set unit [expr {[llength $path] == 1 ? "top" : [lindex $path 0]}]
+    if {[string match g_bank* $unit]} {
+      append unit . [lindex $path 1]
+    }
+    regsub -all {\[\d+\]} $unit {[*]} unit
+    dict lappend groups "$unit $clock $kind" $latency
+  }
+}
+set out [open [file join $report_dir clock_groups_$corner.txt] w]
+puts $out [format "%-24s %-8s %-6s %8s %8s %8s %8s" unit clock kind registers min mean max]
+foreach key [lsort [dict keys $groups]] {
+  set values [lsort -real [dict get $groups $key]]
+  puts $out [format "%-24s %-8s %-6s %8d %8.1f %8.1f %8.1f" {*}$key [llength $values] [lindex $values 0] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+}
+close $out
+puts "wrote [file join $report_dir clock_groups_$corner.txt]"

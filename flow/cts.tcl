@@ -81,12 +81,88 @@ foreach macro [find_macros] {
   $pin disconnect
 }
 
+# Lift the channel fences while the tree is built
+# The builder keeps its cells off every fence. With the fences in place it clocks the channel registers from the
+# ends of the macro row and delays the rest of the tree to match those branches.
+set fences {}
+foreach region [$block getRegions] {
+  if {[llength [$region getBoundaries]] != 1 || [llength [$region getGroups]] != 1} {
+    stop_flow "fence [$region getName] has other than one box and one group"
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  lappend fences [list [$region getName] $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $region removeGroup $group
+  odb::dbRegion_destroy $region
+}
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
+
 # Build one tree from the clock pin, with the control clock as a balanced branch
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Restore the fences
+foreach fence $fences {
+  lassign $fence name group x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  $region addGroup $group
+}
+
+# Put a cell into the fence that it stands in
+proc join_fence_at {inst} {
+  lassign [$inst getLocation] x y
+  foreach fence $::fences {
+    lassign $fence name group x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $group addInst $inst
+      return 1
+    }
+  }
+  return 0
+}
+
+# Give each tree cell the fence that it stands in, or none
+# The builder puts a buffer in the group of one of its loads, so legalizing would pull a buffer whose loads span two
+# channels into the fence of one of them. It also moves clock gates to their registers, some into a channel.
+set fenced 0
+foreach inst [$block getInsts] {
+  set new [expr {![dict exists $old_cells [$inst getName]]}]
+  if {!$new && ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {$new && [$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    incr fenced [join_fence_at $inst]
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $old_cells]}]
+puts "clk tree: $added buffers, $fenced tree cells joined the channel fences"
+detailed_placement
 report_clock_skew -digits 1 > [file join $report_dir clock_skew_built.rpt]
 
-# Find the tree net whose driver's arrival comes nearest an aim, among those within reach of a point
+# Find the cell of a net nearest a point
+proc net_point {net x y} {
+  set best {}
+  set best_distance inf
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] cell_x cell_y
+    set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $cell_x $cell_y]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Find the tree net whose driver's arrival comes nearest an aim, among those that pass within reach of a point
 proc net_near_arrival {nets aim x y corner} {
   set best "NULL"
   set best_error inf
@@ -95,8 +171,8 @@ proc net_near_arrival {nets aim x y corner} {
     if {$driver eq "NULL"} {
       continue
     }
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) > [dbu $::clock_feed_reach]} {
+    lassign [net_point $net $x $y] near_x near_y
+    if {abs($near_x - $x) + abs($near_y - $y) > [dbu $::clock_feed_reach]} {
       continue
     }
     set arrival [clock_arrival [sta::db_to_sta_pin $driver] $corner late]
@@ -112,11 +188,11 @@ proc net_near_arrival {nets aim x y corner} {
   return $best
 }
 
-# Feed a buffer from the tree net that brings a sink pin nearest an aim
-# The first choice takes an estimate of the buffer and its wire, the second the delay measured behind the first.
+# Feed a buffer, placed where its source passes nearest, from the tree net that brings a sink pin nearest an aim
+# The first choice takes an estimate of the feed's delay, the later ones the delay measured behind the one before.
 proc feed_by_arrival {buffer sink nets aim x y corner} {
   set delay $::clock_feed_delay
-  foreach pass {estimated measured} {
+  foreach pass {estimated measured measured} {
     set source [net_near_arrival $nets [expr {$aim - $delay}] $x $y $corner]
     if {$source eq "NULL"} {
       stop_flow "no tree net within $::clock_feed_reach um of [$buffer getName]"
@@ -124,6 +200,8 @@ proc feed_by_arrival {buffer sink nets aim x y corner} {
     set input [$buffer findITerm A]
     $input disconnect
     $input connect $source
+    $buffer setLocation {*}[net_point $source $x $y]
+    $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set start [clock_arrival [sta::db_to_sta_pin [net_driver $source]] $corner late]
     set arrival [clock_arrival [sta::db_to_sta_pin $sink] $corner late]
@@ -135,8 +213,9 @@ proc feed_by_arrival {buffer sink nets aim x y corner} {
   return [list $source $arrival]
 }
 
-# Give each macro a buffer of its own beside its clock pin, fed from the tree net that puts the macro's late clock
-# macro_clock_lead before the mean early clock of the registers in front of it, at the fast corner
+# Give each macro a buffer of its own beside its clock pin, fed through a second buffer from the tree net that
+# puts the macro's late clock macro_clock_lead before the mean early clock of the registers in front of it, at the
+# fast corner
 # The lead meets the SRAM inputs' 55 ps hold without buffers, and the address path, registered at the macro pins,
 # can spare it. The read data, with its 218 ps access, keeps its hold at the read registers.
 # The pins sit at the macros' north ends, far from the ungated part of the tree.
@@ -188,8 +267,16 @@ foreach pin $macro_pins {
   $buffer setPlacementStatus PLACED
   [$block findGroup "channel_[expr {$bank / 2}]"] addInst $buffer
 
-  lassign [feed_by_arrival $buffer $pin $core_nets $aim $x $y ff] source arrival
-  set_dont_touch [get_cells [$buffer getName]]
+  # Drive the long wire to the macro from a buffer at the tree net, which then sees one input pin
+  # Hung on the tree nets directly, the eight feeds delayed the registers by 23 ps on average and doubled the skew.
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster $macro_feed_buffer] "macro_feed_buffer_$bank"]
+  set net [odb::dbNet_create $block "macro_feed_$bank"]
+  $net setSigType CLOCK
+  [$feed findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  lassign [feed_by_arrival $feed $pin $core_nets $aim $x $y ff] source arrival
+  join_fence_at $feed
+  set_dont_touch [get_cells [list [$buffer getName] [$feed getName]]]
   puts [format "bank %d clock from %s at %.1f ps, %.1f ps ahead of its address and data registers (fast corner)" \
     $bank [$source getName] $arrival [expr {$aim + $macro_clock_lead - $arrival}]]
 }

@@ -134,7 +134,8 @@ set first_clocked_stage 8
 set clock_port clk
 set divider_gate u_clock_div.u_gate.u_icg
 set clock_wire_layer M5
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# The builder also puts the root buffer behind every clock gate, where a BUFx24 costs power and hold buffers.
+set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_max_skew 30
 # Leaves aim at 60 ps of slew at SS, which keeps the clock pins under the 60 ps limit at TT.
@@ -145,12 +146,16 @@ set forward_clock_lag 30
 # Hold is repaired again once the wires are routed, so the margin here is small.
 set hold_margin 5
 set slvt_limit 0.32
-# Each macro is clocked from a buffer of its own, fed from a tree net within 120 um, so that at the fast corner
+# Each macro is clocked from a buffer of its own, fed from a tree net within 160 um, so that at the fast corner
 # its late clock comes macro_clock_lead before the mean early clock of the registers that drive it.
 # The fast corner binds the SRAM inputs' hold, and the lead shrinks there on routed wires, where the long feed
 # counts more: at a lead set at the slow corner, the inputs missed hold by 7 ps at the fast one after global
 # routing. The read registers' hold at the slow corner bounds the lead from above.
 set macro_clock_buffer BUFx4_ASAP7_75t_L
+# A second buffer, where the feed leaves the tree, drives the long wire to the macro's own buffer.
+set macro_feed_buffer BUFx12_ASAP7_75t_L
 set macro_clock_lead 50
-set clock_feed_reach 120
+# The early nets of the tree pass near the middle of the die. Within 120 um, banks 0 and 1 found none early enough
+# and kept only 11 and 12 ps of lead.
+set clock_feed_reach 160
 set clock_feed_delay 20

@@ -298,3 +298,164 @@ Open points
   macro's typical-only view and is an estimate.
 - Chain 0 holds 245 flops, the others 659 or 660, since the stitch has no
   lockup latch. Shift takes 660 cycles.
+
+Second tree
+-----------
+
+The first tree met its register limits but was deep. On the current placed
+database it gave 461.8 to 507.4 ps of latency, 45.6 ps of skew and 1,232
+buffers, and repair then added 3,448 hold buffers before routing and 1,489
+after global routing. The figures below compare that tree with the second one,
+both built from the same ``7_placed`` in a build folder of their own with::
+
+    make BUILD=<folder> LAYOUT_THREADS=8 layout-cts clock-report
+    make BUILD=<folder> ROUTE_THREADS=4 route
+
+``flow/clock_report.tcl`` now also writes the latency of each unit to
+``reports/clock_groups_SS.txt`` and ``clock_groups_FF.txt``, with the registers
+behind a clock gate apart from the free ones. The divider's gate counts as the
+root of ``ctl_clk``. Mean latency in ps, midway between early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - First tree, SS (FF)
+     - Second tree, SS (FF)
+   * - Channels, behind the banks' gates
+     - 1,792
+     - 487 to 493 (286 to 290)
+     - 302 to 304 (174)
+   * - Lanes, gated
+     - 5,310
+     - 490 (284)
+     - 302 (171)
+   * - Delay line, gated
+     - 618
+     - 483 (284)
+     - 302 (174)
+   * - Indexer, gated
+     - 471
+     - 482 (282)
+     - 300 (172)
+   * - Matrix and output queue, gated
+     - 1,244
+     - 483 to 486 (280 to 283)
+     - 305 to 307 (176)
+   * - Control registers (``ctl_clk``)
+     - 245
+     - 482 to 488 (281 to 283)
+     - 295 to 296 (168)
+   * - Free ``clk`` registers
+     - 336
+     - 484 to 492 (280 to 289)
+     - 293 to 296 (164 to 171)
+
+Every group of the first tree lay within 6 ps of 487 ps, so the spread was not
+between groups. The depth was padding. The latest register's clock passed
+seven buffers in a patch of 32 by 18 um in the middle of the die, from 67 to
+358 ps, before its gate. The balance was set by the channel registers. Every
+channel is an exclusive fence, and the builder keeps its cells off fences, so
+the only free sites in the macro row are the strips at its two ends and the rows
+below it. The gate of bank 3's write data got its clock at 138 ps beside the
+macro, but the root of its branch stood 72 um west at the end of the row, and its
+registers were reached at 485 ps through six more buffers. The builder had
+already moved 157 clock gates to their registers (median 1.5 um from the
+centroid), so gate placement was not the cause.
+
+The tree stage now lifts the fences while the tree is built and restores them
+afterwards. Every cell that the tree adds, and every clock gate that the
+builder moved, joins the fence it stands in, or none. The builder's own choice
+of group is undone, because it put a buffer whose loads lay in three channels
+into one fence, and legalizing then pulled such buffers to the edge of that
+fence (SS skew 72 ps in that trial, 52 ps without). A gate that was pushed
+26 um out of channel 0 had put the indexer's port registers 32.5 ps from the
+mean. The builder repeats the root cell behind every clock gate, so the root
+is now a BUFx12. In the trial before the feed change below, that saved 689 hold
+buffers and 0.7 mW of clock power against a BUFx24, for 9 ps more of SS latency.
+
+The macro feeds were the last cause of skew. Hung on the tree nets after the
+balance, their long wires delayed the registers by 23 ps on average and took
+the SS skew from 31 to 59 ps (measured on ``8_1_tree`` with the eight feeds
+taken off). Each feed now leaves the tree through a BUFx12 of its own, placed
+where the source net passes nearest the macro, and that buffer drives the wire
+to the macro's BUFx4. The source is sought within 160 um of the net's nearest
+cell. All eight macros now take their clock from the root net, whose extra
+load delays the whole tree alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First tree
+     - Second tree
+   * - Builder latency, skew (ps, ``cts.log``)
+     - 461.8 to 507.4, 45.6
+     - 267.9 to 298.8, 30.9
+   * - Buffer levels, clock buffers, clock wire
+     - 8 to 13, 1,232, 46.6 mm
+     - 5 to 7, 661 and 8 feed buffers, 26.9 mm
+   * - ``clk`` insertion min, mean, max at SS (ps)
+     - 456.2, 488.4, 510.9
+     - 282.5, 302.0, 315.7
+   * - ``clk`` insertion min, mean, max at FF (ps)
+     - 256.9, 284.2, 307.0
+     - 161.9, 172.5, 184.5
+   * - ``clk`` skew at SS, FF (ps)
+     - 54.6, 50.1
+     - 33.2, 22.5
+   * - ``ctl_clk`` skew at SS, FF (ps)
+     - 35.7, 20.4
+     - 31.2, 19.6
+   * - ``ctl_clk`` mean less ``clk`` mean at SS, FF (ps)
+     - -6.1, -2.7
+     - -6.4, -4.3
+   * - ``clk`` port registers, worst from the mean at SS, FF (ps)
+     - -18.9, -12.5
+     - -12.3, 8.3
+   * - ``ctl_clk`` port registers, worst from the mean at SS, FF (ps)
+     - 11.8, 5.5
+     - 17.3, 10.6
+   * - Clock pin slew at TT (ps)
+     - 54.2
+     - 46.2
+   * - SRAM clock leads at FF (ps)
+     - 34.8 to 61.7
+     - 26.9 to 42.4
+   * - Hold buffers in shift and functional repair
+     - 3,448
+     - 1,226
+   * - Setup WNS at SS, hold WNS at SS and FF after repair (ps)
+     - +3.2, +17.5, +5.1
+     - +23.1, +8.0, +5.2
+   * - SLVT share, cells after repair
+     - 10.4%, 49,550
+     - 14.4%, 46,893
+   * - Setup WNS at SS, hold WNS at FF on global routes, before repair (ps)
+     - -4.4, -7.3
+     - met, -2.6
+   * - Hold buffers after global routing, setup WNS at SS after that repair (ps)
+     - 1,489, +15.1
+     - 1,193, +19.6
+   * - Macro inputs behind a hold buffer after global routing
+     - 9
+     - 35
+   * - Clock power at TT (mW)
+     - 5.46
+     - 3.92
+
+The clock power is the clock group of ``report_power`` on ``8_cts`` at TT, with
+placement parasitics and the default activity, in a session of its own. The
+routed figures are from ``route.log``, ``groute_setup.rpt`` and a count on
+``9_groute``. The route log prints a met setup WNS as 0. The detailed router
+left no violation in either run. Two runs of the tree stages gave the same
+``8_cts.def``.
+
+The SRAM leads fall short of the 50 ps aim, since even the root net reaches the
+far banks too late through the feed's two buffers. One macro input took a hold
+buffer at the tree stages, and 35 took one after global routing (one each,
+where the fences hold five). The ``clk`` registers of the channels, the
+lanes, the matrix and the queue now lie within 5 ps of each other on average at
+SS. Hold at the SRAM inputs after the ECO, the hold ECO itself and sign-off
+were not run on the second tree.
