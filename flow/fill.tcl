@@ -5,8 +5,8 @@ set_thread_count [setting_from_env ROUTE_THREADS $threads]
 open_stage [setting_from_env FILL_FROM 10_eco]
 set block [ord::get_db_block]
 
-# Fill the rows
-# Plain fillers only: decap cells put metal into the rows after the router has left, which can break spacing to its wires.
+# Fill what the decaps left of the rows
+# Plain fillers only, since the route stage has placed the decaps where they serve, up to their share of the rows.
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement -prefix FILLER_ $filler_masters
 

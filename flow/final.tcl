@@ -87,7 +87,7 @@ if {$writes} {
   # Write the final database, DEF and netlists before any extraction, which drops the router's patches
   write_db [stage_file 12_final odb]
   write_def [file join $layout_dir ccm_final.def]
-  set physical_only [list $tap_master FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
+  set physical_only [list $tap_master {*}[dict keys $decap_cells] FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL]
   write_verilog -remove_cells $physical_only [file join $layout_dir ccm_final.v]
   write_verilog -include_pwr_gnd [file join $layout_dir ccm_final_pg.v]
   puts "wrote [stage_file 12_final odb], ccm_final.def, ccm_final.v and ccm_final_pg.v"

@@ -77,6 +77,9 @@ if {$routed_wns < $repair_floor} {
 check_placement -verbose
 report_design_area
 
+# Place decaps in the free rows while the router can still see them
+source [file join $flow_dir decap.tcl]
+
 # Report the worst paths at global route
 report_checks -path_delay max -scenes ss -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap input_pins fanout} -digits 1 > [file join $report_dir groute_setup.rpt]

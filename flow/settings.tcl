@@ -159,3 +159,23 @@ set macro_clock_lead 50
 # and kept only 11 and 12 ps of lead.
 set clock_feed_reach 160
 set clock_feed_delay 20
+
+# Decaps
+# The kit gives no capacitance for its decap cells, so each figure (fF) is an estimate of 0.071 fF a fin from the
+# kit's cell netlists and TT model card: a 20 nm gate over a fin 32 nm high and 6.5 nm wide at 1 nm EOT, and both overlaps.
+set decap_cells {
+  DECAPx10_ASAP7_75t_L 4.28
+  DECAPx6_ASAP7_75t_L 2.57
+  DECAPx4_ASAP7_75t_L 1.71
+  DECAPx2_ASAP7_75t_L 0.86
+  DECAPx1_ASAP7_75t_L 0.43
+}
+# Decaps go first into the channel fences, then within decap_clock_reach (um) of a cell that drives a clock net,
+# then into bins of decap_bin_size (um) whose cells cover at least decap_dense_fill of the row area.
+set decap_clock_reach 2.0
+set decap_bin_size 10.0
+set decap_dense_fill 0.4
+# Every free stretch keeps 8 sites (a BUFx4f) open and decaps take at most 60% of the free sites, so that the hold
+# ECO can still place its buffers next to their loads.
+set decap_gap_reserve 8
+set decap_area_share 0.6

@@ -89,6 +89,122 @@ The repair on the global routes added 1,475 hold buffers (margin 10 ps, 27
 ends) and one slew buffer. The repair against crosstalk was left on, because
 it added the same 5 and 20 buffers with and without it on an earlier database.
 
+Decoupling
+----------
+
+The route stage places decap cells in the free row space after the repair at
+global route and before the detailed route, so that the router treats them as
+placed cells. ``flow/decap.tcl`` cuts every row into free stretches, splits
+them at the channel fence edges and ranks them in three groups:
+
+1. stretches inside the four channel fences, where the decaps join the
+   fence's group,
+2. stretches within 2 um of a cell that drives a clock net (tree buffers and
+   clock gates, 1,430 cells), nearest first,
+3. stretches in 10 um bins whose cells cover at least 40% of the row area,
+   densest first. All of these lie below the macro row.
+
+Each stretch keeps 8 sites (the width of a ``BUFx4f``) free at its left end
+for the hold ECO, and the decaps may take at most 60% of the free sites. The
+largest cell that fits goes first. The fill stage then places plain fillers
+in what is left. OpenROAD's ``insert_decap`` was not used, because it places
+by the hot spots of a static drop analysis, and the static drop here is under
+1% and says nothing of where the clock and the channels draw their current.
+
+The kit's Liberty has no decap cells and its LEF gives only their size, so
+the capacitance is an estimate of 0.071 fF a fin. That is the gate oxide of a
+20 nm gate over a fin 32 nm high and 6.5 nm wide at 1 nm EOT, as the cell
+netlists and the TT model card give them, plus both overlaps. ``DECAPx1`` has
+6 fins and ``DECAPx10`` has 60.
+
+.. list-table:: Decaps placed, from ``logs/route.log`` and the final DEF
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Estimated capacitance
+   * - ``DECAPx10_ASAP7_75t_L``
+     - 18,926
+     - 81.0 pF
+   * - ``DECAPx6_ASAP7_75t_L``
+     - 2,998
+     - 7.7 pF
+   * - ``DECAPx4_ASAP7_75t_L``
+     - 2,106
+     - 3.6 pF
+   * - ``DECAPx2_ASAP7_75t_L``
+     - 3,479
+     - 3.0 pF
+   * - ``DECAPx1_ASAP7_75t_L``
+     - 2,480
+     - 1.1 pF
+   * - total
+     - 29,989
+     - 96.4 pF
+
+The route stage printed::
+
+    decaps: 29989 cells, 96.4 pF (estimated), 7439 um2 on 55% of the 927181 free sites
+    decaps by place: 10747 in the channel fences, 16233 near clock drivers, 3009 in dense bins
+
+The 60% limit was not reached. A decap holds only its rails and first-metal
+shapes inside its own outline, and the detailed router drew exactly the same
+wires as without decaps (the ``NETS`` section of ``10_routed.def`` is
+identical), with the same count of violations after each pass (3,522 after
+the first). The hold ECO found the same 3 ends at FF in the functional mode
+and placed its buffers with 0 router violations. The figures below come from
+the same tree's database (``8_cts``). The run without decaps is the flow
+before this change, in ``build`` with eight threads. The run with decaps is
+``make BUILD=FOLDER ROUTE_THREADS=4 route eco fill final`` in a build folder
+of its own, with four routing threads where the make files pin eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without decaps
+     - With decaps
+   * - wire length, vias
+     - 362,913 um, 443,928
+     - 362,913 um, 443,928
+   * - detailed route violations left
+     - 0
+     - 0
+   * - fillers placed
+     - 468,385
+     - 213,482
+   * - ``drt::check_drc`` on the final design
+     - 0
+     - 0
+   * - func at SS, setup and hold
+     - +15.9 ps, +7.4 ps
+     - +15.8 ps, +7.3 ps
+   * - func at FF, setup and hold
+     - +257.5 ps, +6.4 ps
+     - +248.2 ps, +6.5 ps
+   * - shift at SS, setup and hold
+     - +809.9 ps, +7.4 ps
+     - +809.8 ps, +7.3 ps
+   * - shift at FF, setup and hold
+     - +889.3 ps, +6.4 ps
+     - +889.3 ps, +6.5 ps
+
+A partial sign-off of the layout with decaps (``signoff run signoff/ccm.toml
+--only drc,ir,routing,placement,lvs -j 2``, after ``make gds``) passed all
+five checks. Its drc check ran the kit's deck on 74 of the die's 368 windows,
+so the other windows are unchecked, and it found no marker outside the 14
+rules that stock blocks break too. The static drop was 0.92% on VDD and 0.87%
+on VSS, as in the whole sign-off without decaps. Neither the power check nor the timing checks were run,
+and the decaps' gate leakage is counted nowhere, because the cells have no
+Liberty view.
+
+Decaps placed after routing would also have been clean here. On the database
+without decaps after its hold ECO (``10_eco``), ``filler_placement`` with the
+decap cells in its list placed 53,140 decaps, and ``drt::check_drc`` then
+found no violation (a session outside the flow). The fill stage keeps plain
+fillers all the same, so that the decaps stay where the ranking puts them
+and within their limit.
+
 Detailed route
 --------------
 
@@ -193,8 +309,8 @@ Fill, checks and GDS
 
 ``flow/fill.tcl`` placed 474,122 fillers (``FILLER`` and ``FILLERxp5``, LVT
 and SLVT) and kept the 5,384 taps. Every one of the 576 row lines is full.
-Decap cells are left out, because they would put first metal next to wires
-that the router has already drawn. ``check_power_grid`` finds both supplies
+The decaps are already in place from the route stage (see Decoupling above).
+``check_power_grid`` finds both supplies
 connected, and ``drt::check_drc`` finds 0 violations in the final design.
 
 ``scripts/check_m7_bands.py`` reads the final DEF and finds 2,478 wire pieces
