@@ -48,6 +48,25 @@ proc check_constraints {file} {
   puts "check_setup: [llength $warnings] warnings, listed in $file"
 }
 
+# Copy a sequential library with the clock gates' falling output arc made unconditional
+# The kit puts that arc under a condition on ENA and SE. With SE held at 1, as in scan shift, openroad's timer
+# then passes no edge through the gate and loses the divided clock's latency up to it, which sign-off keeps.
+proc unconditional_gate_copy {file} {
+  set copy [file join $::build_dir liberty [file tail $file]]
+  file mkdir [file dirname $copy]
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set count [regsub -all {(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\n} $text {\1} text]
+  if {$count == 0} {
+    stop_flow "no conditional clock gate arc found in $file"
+  }
+  set stream [open $copy w]
+  puts -nonewline $stream $text
+  close $stream
+  return $copy
+}
+
 # Read the views of one corner or several (SS, FF, TT), the slow one by default
 # The macro has one view, which serves every corner.
 proc read_views {{corners SS}} {
@@ -57,6 +76,9 @@ proc read_views {{corners SS}} {
   foreach corner $corners {
     foreach file $::liberty_files {
       set file [string map [list _SS_ _${corner}_] $file]
+      if {[info exists ::unconditional_gates] && $::unconditional_gates && [string match *_SEQ_* $file]} {
+        set file [unconditional_gate_copy $file]
+      }
       if {[llength $corners] > 1} {
         read_liberty -corner [string tolower $corner] $file
       } else {
@@ -76,6 +98,37 @@ proc set_layer_values {} {
   # Estimate clock wires on their own layer, since the platform's value (51 ohm/um) is over twice that of M5.
   set_wire_rc -clock -layer $::clock_wire_layer
   set_dont_use $::dont_use_cells
+}
+
+# Read a routed layout from its DEF, for the open tools that cannot read the router's database
+proc read_layout_def {def_file} {
+  if {![file exists $def_file]} {
+    stop_flow "$def_file not found: run the stage that writes it first"
+  }
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::macro_lef
+  read_def $def_file
+}
+
+# Give the cut layers the platform's resistance per via before extraction
+# The technology LEF gives the cuts none, so the extracted wires would count no via at all. The platform's
+# values are in kohm and the database takes ohms.
+proc set_cut_resistance {} {
+  set stream [open [file join $::platform_dir setRC.tcl]]
+  set text [read $stream]
+  close $stream
+  set count 0
+  foreach {line layer resistance} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} $text] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $resistance}]
+    incr count
+  }
+  if {$count == 0} {
+    stop_flow "no via resistance found in the platform's wire values"
+  }
+  puts "set the resistance of $count cut layers"
 }
 
 # Open the database of an earlier stage, with its views and constraints

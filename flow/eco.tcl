@@ -8,18 +8,17 @@ set mode [setting_from_env ECO_MODE func]
 set corner [setting_from_env ECO_CORNER FF]
 set eco_from [setting_from_env ECO_FROM 10_routed]
 set eco_to [setting_from_env ECO_TO 10_eco]
-set eco_hold_margin 5
+set eco_hold_margin 10
 set forward_port ctl_clk_out
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_limit 4
 
-# Open the routed design at one corner, with the parasitics extracted after routing
-# Each round times one mode at one corner, as sign-off does. Cells that an earlier round added have no
-# extracted wires and are timed without them.
+# Open the routed design at one corner, with the wires of the round before extracted as sign-off extracts them
+# Each round times one mode at one corner, as sign-off does.
 read_views $corner
 read_db [stage_file $eco_from odb]
 set_layer_values
-read_spef [file join $layout_dir 10_routed.spef]
+read_spef [file join $layout_dir $eco_from.spef]
 set ::clock_tree_built 1
 set ::sdc_scan_en_free 0
 set sdc_file [file join $root_dir constraints ccm_$mode.sdc]
@@ -122,3 +121,4 @@ save_stage $eco_to
 if {$violations > 0} {
   stop_flow "$violations violations left by the detailed route, listed in $drc_file"
 }
+

@@ -117,14 +117,6 @@ puts "antenna violations: $antennas"
 # Save the routed design before any extraction, which drops the router's patches
 save_stage 10_routed
 
-# Extract the routed wires for the hold ECO, and time them
-# Both corners are loaded here, so these figures are a first look. The final stage times each corner alone.
-set spef_file [file join $layout_dir 10_routed.spef]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-write_spef $spef_file
-read_spef $spef_file
-report_slack "detailed route"
-
 # Stop on what the router left, with the database saved for a look
 if {$violations > 0} {
   stop_flow "$violations violations left by the detailed route, listed in $drc_file"
