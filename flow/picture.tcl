@@ -31,26 +31,6 @@ set controls {
   Heat\ Maps/Placement\ Density true
 }
 
-# Show the signal wiring on M2 to M7 instead, for a routed layout
-if {[setting_from_env PICTURE_ROUTED 0]} {
-  set controls {
-    Nets/* true
-    Nets/Power false
-    Nets/Ground false
-    Layers/* false
-    Layers/M2 true
-    Layers/M3 true
-    Layers/M4 true
-    Layers/M5 true
-    Layers/M6 true
-    Layers/M7 true
-    Instances/StdCells/* false
-    Instances/Physical/* false
-    Misc/Instances/Names false
-    Misc/Scale\ bar true
-    Blockages/Routing true
-  }
-}
 set options {}
 foreach {control visible} $controls {
   lappend options -display_option [list $control $visible]
