@@ -15,6 +15,7 @@ include tools/smoke.mk
 include tools/ci.mk
 include tools/checks.mk
 include tools/route.mk
+include tools/handoff.mk
 
 # Check the reference model against hand-worked values
 model-test:

@@ -16,6 +16,19 @@ gds = "$build/layout/ccm.gds"
 name = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.v"]
 
+# Committed abstract and timing models, written by make views
+[[rebuilt]]
+committed = "views/ccm.lef"
+built = "$build/layout/views/ccm.lef"
+
+[[rebuilt]]
+committed = "views/ccm_ss.lib"
+built = "$build/layout/views/ccm_ss.lib"
+
+[[rebuilt]]
+committed = "views/ccm_ff.lib"
+built = "$build/layout/views/ccm_ff.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ccm_func.sdc"]

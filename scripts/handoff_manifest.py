@@ -1,0 +1,102 @@
+#!/usr/bin/env python3
+# Hand-off file list
+
+import argparse
+import hashlib
+import os
+import subprocess
+import sys
+
+CONTENTS = {
+    "ccm.gds": "layout of the block, with the cells as instances and the SRAM macros as outlines",
+    "ccm.lef": "abstract: outline, signal pins, obstructions and the M8 supply pins, with the reserved M7 bands free",
+    "ccm_ss.lib": "timing model at SS (0.63 V, 100 C), functional mode",
+    "ccm_ff.lib": "timing model at FF, functional mode",
+    "ccm.v": "final netlist with scan chains, without tap and filler cells",
+    "ccm_ss.spef": "parasitics extracted from the routed layout, slow corner",
+    "ccm_ff.spef": "parasitics extracted from the routed layout, fast corner",
+    "ccm_func.sdc": "constraints of the functional mode, as read after routing, with every value resolved",
+    "ccm_shift.sdc": "constraints of the scan shift mode, as read after routing, with every value resolved",
+}
+
+
+def source_state(root):
+    """Commit of the checkout and the files that differ from it, or None outside a git checkout."""
+    try:
+        commit = subprocess.run(["git", "-C", root, "rev-parse", "HEAD"], capture_output=True, text=True, check=True)
+        status = subprocess.run(["git", "-C", root, "status", "--porcelain"], capture_output=True, text=True,
+                                check=True)
+    except (OSError, subprocess.CalledProcessError):
+        return None, []
+    return commit.stdout.strip(), [line[3:] for line in status.stdout.splitlines() if line.strip()]
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the hand-off files with their sizes and checksums")
+    parser.add_argument("--folder", required=True, help="hand-off folder")
+    parser.add_argument("--command", required=True, help="make command that built the folder")
+    parser.add_argument("--build", required=True, help="build folder")
+    parser.add_argument("--root", default=".", help="source checkout")
+    args = parser.parse_args()
+
+    print(f"handoff_manifest: listing {args.folder}")
+    missing = []
+    rows = []
+    for name, content in CONTENTS.items():
+        path = os.path.join(args.folder, name)
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            missing.append(name)
+            continue
+        rows.append((name, content, os.path.getsize(path), digest(path)))
+        print(f"handoff_manifest: {name} {rows[-1][2]} bytes")
+    extra = sorted(set(os.listdir(args.folder)) - set(CONTENTS) - {"MANIFEST.rst"})
+    if missing or extra:
+        if missing:
+            print(f"handoff_manifest: FAIL missing or empty: {', '.join(missing)}")
+        if extra:
+            print(f"handoff_manifest: FAIL not expected: {', '.join(extra)}")
+        return 1
+
+    commit, changed = source_state(args.root)
+    if commit is None:
+        source = "The source folder was not a git checkout, so no commit is recorded."
+    elif changed:
+        source = (f"They come from commit ``{commit}`` with local changes to "
+                  f"{', '.join(f'``{name}``' for name in changed)}.")
+    else:
+        source = f"They come from commit ``{commit}`` in a clean tree."
+
+    lines = [
+        "Borbalo-CCM hand-off",
+        "====================",
+        "",
+        f"These files were built by ``{args.command}`` in ``{os.path.abspath(args.build)}``.",
+        source,
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - File",
+        "     - Content",
+        "     - Bytes",
+        "     - SHA-256",
+    ]
+    for name, content, size, checksum in rows:
+        lines += [f"   * - ``{name}``", f"     - {content}", f"     - {size}", f"     - ``{checksum}``"]
+    manifest = os.path.join(args.folder, "MANIFEST.rst")
+    with open(manifest, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+    print(f"handoff_manifest: PASS {len(rows)} files, wrote {manifest}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
