@@ -140,7 +140,11 @@ def main():
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(args.top)
     merged_top.copy_tree(top)
-    merged.write(args.out)
+
+    # Write without time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge_gds: wrote {args.out}")
 
     # Check that the result opens, has one top cell, every component and no empty cell
