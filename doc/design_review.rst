@@ -45,7 +45,7 @@ case. The run records in ``runs/`` give their results.
        of every pixel were wrong.
      - Phase 1 is held at edge 14 and phase 2 joins it at 15. The latency is 18
        cycles below nine lanes and 17 at nine.
-     - every run, bit-exact against the model; ``workload`` (latency figure); a five-lane copy of the RTL passing every run (``runs/verification.rst``)
+     - every run, bit-exact against the model; ``workload`` (latency figure); a five-lane copy of the RTL passing every run (run record "Testbench, mutants and coverage")
    * - R4
      - medium
      - Frames back to back with the engine disabled between them. The shadow
@@ -87,7 +87,7 @@ case. The run records in ``runs/`` give their results.
        36 partial-product rows, estimated near 1,080 ps against 1,000 ps.
      - Products are registered in carry-save form at the first matrix edge. The
        sum, final add, round, clamp and bypass follow at the second.
-     - placed timing at SS (``runs/placement.rst``); sign-off ``slack`` (``runs/signoff.rst``)
+     - placed timing at SS (run record "First placements"); sign-off ``slack`` (run record "Sign-off from a clean checkout")
    * - R9
      - medium
      - Registers over the 32-load limit that the plan had not duplicated: the
@@ -97,7 +97,7 @@ case. The run records in ``runs/`` give their results.
      - Each synchronized reset is registered into copies of at most 32 loads,
        the phase select is copied per lane and the bypass select per colour.
      - register fanout count after placement, with the WNS before and after
-       each duplication (``runs/fanout.rst``)
+       each duplication (run record "Register fanout after placement")
    * - R10
      - high
      - Both resets asserted. The plan forced the clock gate open, so

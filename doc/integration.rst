@@ -1,17 +1,27 @@
 Borbalo-CCM integration notes
 =============================
 
-Borbalo-CCM is delivered as one flat hard macro, ``ccm``, for each of the two
-image signal processor pipes, where it sits between demosaic and tone mapping.
-This document tells you what the block expects of the chip around it. The
-ports and registers are in the Borbalo-CCM interface document, and the
-internal design is in the Borbalo-CCM specification.
+Borbalo-CCM is the colour-correction engine of the image signal processor. It
+multiplies every pixel of a 12-bit RGB stream by a 3x3 colour matrix that it
+interpolates from a bilateral grid held in eight SRAM banks. It takes one pixel
+per cycle of a 1.0 GHz clock and gives it back 17 cycles later. The block is
+delivered as one flat hard macro, ``ccm``, in ASAP7. The chip holds two
+instances, one in each pipe, each between demosaic on its west edge and tone
+mapping on its east edge. Firmware loads the grid over AXI4-Lite on a 500 MHz
+control clock that the block makes from ``clk`` and forwards on
+``ctl_clk_out``.
+
+This guide gives what you need to place, power, clock and time the two
+instances. The ports and registers are described in the Borbalo-CCM interface
+document, and the internal design in the Borbalo-CCM specification.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout, through the
-whole layout flow, into ``build/``.
+``make handoff`` builds the block from a clean checkout and collects its views
+in one folder, with a manifest that lists every file. The LEF and both Liberty
+models are also committed under ``views/``, so you can start the floorplan and
+the timing of the chip without a build.
 
 .. list-table::
    :header-rows: 1
@@ -19,101 +29,573 @@ whole layout flow, into ``build/``.
    * - View
      - Content
    * - GDS
-     - the full layout, with the design as top cell and the kit's cells and
-       SRAM macros as instances
+     - The routed block with ``ccm`` as top cell and the standard cells as
+       instances of the kit's layouts. The SRAM cell holds only its outline.
    * - LEF
-     - an abstract of the block: outline, pins, obstructions of its wiring on
-       M1 to M7, and the M8 supply straps as pins
-   * - Liberty
-     - timing models at SS (0.63 V, 100 C) and FF, each written alone, from
-       constraints without input drivers
-   * - netlist
-     - the final Verilog netlist with scan chains
-   * - SPEF
-     - parasitics extracted from the routed layout, for each corner
+     - The abstract: outline, signal pins, the M8 supply straps as pins, and
+       obstructions on M1 to M8.
+   * - Liberty SS
+     - Timing model at SS (0.63 V, 100 C), from the extracted parasitics.
+   * - Liberty FF
+     - Timing model at FF (0.77 V, 0 C). Each model is written in a session of
+       its own, so the FF model keeps the fast clock-to-output that hold at the
+       chip depends on.
+   * - Netlist
+     - The final Verilog netlist, with the clock tree, the scan chains and the
+       hold buffers.
+   * - SPEF SS and FF
+     - Parasitics of the routed block, for flat timing of the chip.
    * - SDC
-     - ``constraints/ccm_func.sdc`` and ``constraints/ccm_shift.sdc``, with
-       ``constraints/ccm_clocks.sdc``, which both source
+     - The constraints of the modes ``func`` and ``shift``, written flat.
 
-The SRAM macro has only a typical timing view in the kit. Every timing figure
-that involves it, in these views too, is an estimate, derated by 10%.
+The models contain no input driver, so no driver delay is folded into their
+arcs. Your own drivers come in through the chip netlist. Take the block's area
+from the LEF outline. The models' area attribute counts only the cells and the
+macros.
 
-Placement in the chip
----------------------
+For a gate-level simulation of the netlist, use the project's SRAM model in
+``tests/models``. The kit's model ORs a write into the old word.
 
-Pixels enter on the west edge, where demosaic abuts the block, and leave on the
-east edge toward tone mapping. ``clk``, the resets, ``ctl_clk_out``, the
-AXI4-Lite port and the scan ports are on the south edge. Every signal pin is
-below the macro row, which takes the northern 84 um of the block.
+Placement
+---------
 
-A third of the M7 tracks over the block is left free for the line-buffer buses
-of the image signal processor, in eight evenly spaced vertical bands that cover
-one third of the block's width. The block's LEF gives its own M7 wiring as
-obstructions, and none of them lies in the bands. The block routes no signal
-above M7.
+Outline
+~~~~~~~
 
-Clocks and resets
------------------
+The block is 223.68 um wide and 159.84 um high (35,753 um2, 1.40:1). Its
+standard-cell rows start 2.16 um inside every edge. The eight SRAM macros stand
+in one row along the north edge, from 73.68 um to 157.68 um above the south
+edge, and every signal pin lies on the west, east or south edge below that row.
 
-Drive ``clk`` at 1.0 GHz. The block makes its control clock by gating ``clk``
-and sends it out on ``ctl_clk_out``. Clock the AXI4-Lite master (or the bridge
-in front of the block) with ``ctl_clk_out``, so that the AXI4-Lite port and its
-master share one clock at the boundary. ``ctl_clk_out`` runs at 500 MHz, and it
-stops low while both resets are asserted, so logic that needs clock edges
-during a full reset of the engine must not rely on it.
+Place the lower-left corner of each instance at a multiple of 0.192 um in x and
+2.16 um in y from the origin of the chip's track grid. Every pin and every
+reserved M7 band then falls on the platform's tracks (M4 and M5 every 0.048 um
+from 0.012 um, M7 every 0.064 um from 0.016 um), and the block's rows keep the
+chip's row pitch in y. The north edge has no signal pins. Leave routing room in
+front of the west, east and south edges, where the pins are reached from
+outside.
 
-``rst_n`` and ``ctl_rst_n`` are asynchronous and are synchronized inside. Assert
-both at power-up and hold them for at least 8 ``clk`` cycles, so that the grid
-loader is cleared. After that, either reset can be used alone, in any order.
+Orientation
+~~~~~~~~~~~
 
-Timing budgets
---------------
+Place both instances in R0. The pin sides fix the pixel flow from west to east,
+and R0 is the only orientation that sign-off has checked.
 
-The top-level owner has split the budgets as follows. The block meets its share
-of each, counted from the mean clock arrival at its registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Pixel input
+     - Clock, resets, AXI4-Lite, scan
+     - Use
+   * - R0
+     - west
+     - south
+     - Released.
+   * - MX
+     - west
+     - north
+     - Not released (below).
+   * - MY, R180
+     - east
+     - south or north
+     - Not allowed, because the pixels would enter from tone mapping.
+   * - R90, R270
+     - south or north
+     - west or east
+     - Not allowed, because the M7 bands would turn across the buses.
+
+MX keeps the flow from west to east and leaves the reserved M7 bands at the
+same x ranges, because the bands run the full height of the block. It moves
+``clk``, the resets, AXI4-Lite and scan to the north edge and the SRAM row to
+the south edge. Nothing inside the block forbids that, but a mirrored instance
+has not been checked. Its west and east pins would also lie half an M4 track
+off the grid above unless the corner is placed at an odd multiple of 1.08 um in
+y. Ask for MX to be checked before your floorplan relies on it.
+
+Pins
+~~~~
+
+Every signal pin is a 0.024 um wide stub that reaches 0.24 um into the block
+from its edge. West and east pins are on M4, and south pins are on M5. The
+offsets below are pin centres, measured along the edge from the lower-left
+corner of the block in R0. Bit 0 of every bus has the lowest offset. The pitch
+alternates between the two values given, because the pins are spread evenly
+and then put on the nearest track.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
-     - Load the block assumes
-   * - ``s_axis_*``
-     - 400 ps
-     - 4 fF
-   * - ``m_axis_*``
-     - 500 ps
-     - 12 fF
-   * - ``s_axil_*``
-     - 1.1 ns of the 2 ns control cycle
-     - 8 fF
-   * - every other port
-     - 500 ps
-     - 8 fF
+     - Edge
+     - Layer
+     - First offset (um)
+     - Last offset (um)
+     - Pitch (um)
+   * - ``s_axis_tdata[35:0]``
+     - west
+     - M4
+     - 3.852
+     - 63.084
+     - 1.680 or 1.728
+   * - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tready``
+     - west
+     - M4
+     - 64.764
+     - 69.852
+     - 1.680 or 1.728
+   * - ``m_axis_tdata[35:0]``
+     - east
+     - M4
+     - 3.852
+     - 63.084
+     - 1.680 or 1.728
+   * - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tready``
+     - east
+     - M4
+     - 64.764
+     - 69.852
+     - 1.680 or 1.728
+   * - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 3.612
+     - 27.948
+     - 1.392 or 1.440
+   * - ``s_axil_awaddr[15:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - south
+     - M5
+     - 29.388
+     - 53.772
+     - 1.392 or 1.440
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``
+     - south
+     - M5
+     - 55.212
+     - 108.252
+     - 1.392 or 1.440
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - south
+     - M5
+     - 109.692
+     - 113.964
+     - 1.392 or 1.440
+   * - ``rst_n``, ``clk``, ``ctl_rst_n``, ``ctl_clk_out``
+     - south
+     - M5
+     - 115.404
+     - 119.724
+     - 1.440
+   * - ``s_axil_araddr[15:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - south
+     - M5
+     - 121.164
+     - 145.548
+     - 1.392 or 1.440
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``
+     - south
+     - M5
+     - 146.940
+     - 197.148
+     - 1.392 or 1.440
+   * - ``scan_out[15:0]``
+     - south
+     - M5
+     - 198.588
+     - 220.092
+     - 1.392 or 1.440
 
-Every input is assumed to be driven by a ``BUFx2_ASAP7_75t_L``.
+Within a row the ports follow the order of the first column, so ``clk`` is at
+116.844 um and ``ctl_clk_out`` at 119.724 um. The west and east edges hold 40
+pins each and the south edge 152. The same offsets on the west and east edges
+put each input bit of the pixel bus level with its output bit.
 
-Latency and metadata
---------------------
+Abstract
+~~~~~~~~
 
-A pixel leaves exactly 17 cycles after it is accepted when the output is ready
-and the queue is empty. The line-timing controller must delay the frame's
-metadata by this count.
+The LEF obstructs what the block draws on each layer:
+
+- M1 and M2 are obstructed over nearly the whole core (92% of the outline).
+- M3 to M6 carry the shapes of the block's own wiring and supply straps, with
+  the tracks between them left open.
+- M7 carries the block's wiring and its supply strap pairs outside the eight
+  reserved bands (28% of the outline). Nothing is obstructed inside the bands.
+- M8 is obstructed by 14 rectangles, each 4.2 um high over one VSS and VDD
+  strap pair, across the core width.
+- The threshold-voltage implant layers of the cells are obstructed inside the
+  core.
+
+Nothing is drawn on M9.
+
+Routing over the block
+----------------------
+
+A third of the M7 tracks over each instance is reserved for the line-buffer
+buses of the image signal processor. The block keeps every wire, its supply
+included, out of eight vertical bands that run the full height of the block.
+Route the buses north to south on M7 inside these bands, and use no other M7
+track over the block. Everything outside the bands on M7 belongs to the block.
+
+.. list-table:: Reserved M7 bands, from the west edge of the block in R0
+   :header-rows: 1
+
+   * - Band
+     - From x (um)
+     - To x (um)
+     - M7 tracks
+   * - 0
+     - 9.328
+     - 18.608
+     - 145
+   * - 1
+     - 37.232
+     - 46.576
+     - 146
+   * - 2
+     - 65.264
+     - 74.544
+     - 145
+   * - 3
+     - 93.168
+     - 102.512
+     - 146
+   * - 4
+     - 121.136
+     - 130.480
+     - 146
+   * - 5
+     - 149.104
+     - 158.384
+     - 145
+   * - 6
+     - 177.072
+     - 186.416
+     - 146
+   * - 7
+     - 205.040
+     - 214.384
+     - 146
+
+The bands hold 1,165 of the 3,495 M7 tracks of the block. Each band is centred
+in one eighth of the width, so the bands repeat about every 27.96 um.
+
+M8 over the block carries the supply straps. The abstract leaves M8 open
+between the strap pairs, but the block was extracted with nothing above its own
+wiring, so keep chip signals off M8 over the block. M9 is free for the chip's
+supply grid and for chip signals.
 
 Power
 -----
 
-The supply pins are the M8 straps ``VDD`` and ``VSS``. The block's static drop
-is held within 3% per rail with its supply fed at those straps and each SRAM
-counted at 3 mW. Because drops of the levels add, the chip's own grid must keep
-its share of the drop at the block's M8 pins within what remains of the chip's
-budget.
+The supply pins are the block's M8 straps. They run east to west across the core
+(x from 2.16 to 221.508 um), 1.6 um wide, every 10.8 um for each rail. Each VSS
+strap lies 2.6 um below its VDD strap, which leaves 1.0 um between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - First centre y (um)
+     - Last centre y (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 14
+     - 10.16
+     - 150.56
+     - 10.8
+   * - ``VSS``
+     - 14
+     - 7.56
+     - 147.96
+     - 10.8
+
+Inside the block, M8 feeds three pairs of M7 straps in each of the seven gaps
+between the reserved bands, which feed the M6 and M5 straps, the SRAM supply
+pins and the cell rails. Connect your grid with vertical M9 straps that cross
+every M8 strap of both rails, with V8 vias at each crossing. M9 straps over the
+gaps between the bands give the shortest path down to the M7 straps. Give the
+V8 arrays an explicit cut pitch, since the default arrays of the power grid
+generator break the cut spacing of the upper vias on this kit. The technology
+LEF asks for 0.04 um cuts at 0.057 um spacing, so the pitch must be at least
+0.097 um, and 0.114 um in both directions leaves room. The platform gives M8
+and M9 no resistance, so set one on both layers before you analyse the drop of
+the chip grid.
+
+The static drop is limited to 3% of the supply on each rail, from the chip's
+supply to the cells of the block. The drops of the chip grid and of the block
+add, so the limit is shared between the two levels. The block's own drop was
+found with every point of its M8 straps held at the supply. Your grid must
+therefore keep the drop at every point of those straps, including the drop
+along them between your M9 crossings, within what the block leaves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block's own drop
+     - Left for the chip grid at the block's M8 straps
+   * - ``VDD``
+     - 3%
+     - 0.47%
+     - 2.53%
+   * - ``VSS``
+     - 3%
+     - 0.53%
+     - 2.47%
+
+The block's figures are at the typical corner, with the activity of the
+sustained workload (one pixel per cycle), at which one instance takes 58.4 mW.
+Each SRAM macro is counted at 3 mW of that.
+
+Clocks
+------
+
+Drive ``clk``, on the south edge at 116.844 um, at 1.0 GHz from the chip's
+tree. The block's timing assumed a ``BUFx2_ASAP7_75t_L`` driving every input,
+``clk`` included. A slower edge at the pin lengthens the insertion delay as the
+models give it.
+
+The block makes its control clock ``ctl_clk`` by gating ``clk`` on every second
+cycle, and forwards it through buffers on ``ctl_clk_out``. The constraints
+declare it as a generated clock of ``clk`` with edges 1, 2 and 5. Each rising
+edge of ``ctl_clk`` is therefore a rising edge of ``clk``, and the clock is high
+for 500 ps and low for 1,500 ps. In the chip constraints, declare a generated
+clock of the instance's ``clk`` pin on its ``ctl_clk_out`` pin with the same
+edges, and let it propagate through the models' arc from ``clk`` to
+``ctl_clk_out``.
+
+Clock the AXI4-Lite master of each instance, or the bridge in front of it, with
+that instance's own ``ctl_clk_out``. The timing models relate every AXI4-Lite
+arc to ``clk``, because a model holds no generated clock, so a chip timing run
+with the models checks these paths in one ``clk`` cycle. The block samples its
+AXI4-Lite inputs and changes its AXI4-Lite outputs only at ``ctl_clk`` edges,
+which are every second ``clk`` edge, so the 1.1 ns budget needs the two-cycle
+relation back: give the paths between the master's clock and the
+``s_axil_*`` pins a multicycle of 2 for setup and 1 for hold, counted in
+``clk`` cycles. This was worked out from the models and has not been run in a
+chip timing session. Flat timing with the netlist and the block's constraints
+keeps ``ctl_clk`` and needs no such exception. The AXI4-Lite outputs of the block change
+as early as its mean control clock arrival, so the tree that you build below
+``ctl_clk_out`` comes straight off their hold margin at the master. Keep it
+short.
+
+``ctl_clk_out`` stops low while both resets are asserted together, within 6
+``clk`` cycles of the later of the two falls. It runs again within 8 cycles of
+the first release, and it keeps running through either reset alone. Logic that
+needs clock edges while both resets of the engine are asserted, such as the
+reset of the master itself, must not take them from ``ctl_clk_out``.
+
+Which ``clk`` edges are ``ctl_clk`` edges is decided when the clock starts
+again after a joint reset. The control clocks of the two instances can
+therefore be one ``clk`` cycle apart, even with shared resets. Avoid paths
+between the two control clocks, or time them in one ``clk`` cycle.
+
+The port budgets count from the mean clock arrival at the block's registers.
+Balance the chip's tree so that the chip's registers on paths to and from the
+block get the clock at that mean latency. The clock must then reach the block's
+``clk`` pin earlier than their clock pins by the latency in the table. Both
+models also carry the range of the block's insertion delay on ``clk`` as minimum
+and maximum clock tree paths, which a tree builder reads for a macro clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock latency from the ``clk`` pin
+     - SS
+     - FF
+   * - ``clk`` registers, mean
+     - 302 ps
+     - 173 ps
+   * - ``clk`` registers, earliest and latest
+     - 283 ps, 316 ps
+     - 162 ps, 185 ps
+   * - ``ctl_clk`` registers, mean
+     - 296 ps
+     - 168 ps
+
+Timing budgets
+--------------
+
+The top-level owner has split the cycle at each interface as in the table. For
+an input, the budget is the latest time after the clock edge at which the data
+may reach the pin. For an output, it is the time that the chip's path from the
+pin to its capturing register may take. Both count from the clock edge as it
+reaches the block's registers on average, at every corner. The block meets its
+share of every budget at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Load the block assumes
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``
+     - ``clk``
+     - 400 ps
+     -
+   * - ``s_axis_tready``
+     - ``clk``
+     - 400 ps
+     - 4 fF
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``
+     - ``clk``
+     - 500 ps
+     - 12 fF
+   * - ``m_axis_tready``
+     - ``clk``
+     - 500 ps
+     -
+   * - ``s_axil_*`` inputs
+     - ``ctl_clk``
+     - 1.1 ns of the 2 ns control cycle
+     -
+   * - ``s_axil_*`` outputs
+     - ``ctl_clk``
+     - 1.1 ns of the 2 ns control cycle
+     - 8 fF
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - ``clk``
+     - 500 ps
+     - 8 fF on ``scan_out``
+   * - ``ctl_clk_out``
+     - ``ctl_clk``
+     - 500 ps
+     - 8 fF
+   * - ``rst_n``, ``ctl_rst_n``
+     - ``clk``
+     - 500 ps, asynchronous, no hold requirement
+     -
+
+In the ``shift`` mode every port has 4 ns of the 10 ns cycle. The reset inputs
+are synchronized inside, and the path from each to the first synchronizer
+stage is bounded to 1 ns without clock latency.
+
+The table below is generated from the SS and FF models. It gives, for each port
+group, the figures that the chip's timing will see at the pins of the block.
+
+.. include:: port_timing.rst
+
+Hold at the ports is met with no delay outside the block, so the chip's paths
+into and out of each instance need hold margin of their own. Keep at least
+6 ps of hold slack at every port of the block in the chip's timing with the
+models, because hold of a hardened block timed flat inside a chip on this kit
+has read 4 to 6 ps worse than in the block alone. Time hold at the chip flat as
+well, with the netlist and the SPEF of each instance.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the pixel path and ``ctl_rst_n`` the control registers. Both
+are asynchronous, active low and synchronized inside on ``clk``, so you can
+drive them from any domain, in any order and at any time. Every register takes
+its reset synchronously, so ``clk`` must run while a reset is asserted.
+
+At power-up, hold ``test_mode`` and ``scan_en`` low, run ``clk``, and assert both
+resets together for at least 12 ``clk`` cycles. The grid loader is cleared only
+while both synchronized resets are asserted together, and the control reset
+reaches its registers four cycles after the core reset. After that, either
+reset can be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What you see
+   * - ``rst_n`` released
+     - ``s_axis_tready`` may rise 3 to 6 ``clk`` cycles later. The engine stays
+       disabled, and pixels pass through unchanged, until the next pixel with
+       ``tuser``.
+   * - ``ctl_rst_n`` released
+     - The AXI4-Lite ready outputs may rise within 12 ``clk`` cycles. The
+       registers hold their reset values, with ``ENABLE`` at 0. The frame in
+       progress finishes with the configuration that it captured.
+   * - Both released after a joint reset
+     - ``ctl_clk_out`` runs again within 8 ``clk`` cycles, and the control
+       registers see their reset on its first edges.
+
+A transfer that you offer in the first cycle after a reset ends waits for its
+ready. Resets never change the grid, and its contents are unknown after
+power-up, so firmware must write every node that a frame can address before it
+sets ``ENABLE``.
+
+With the output queue empty, a pixel accepted at a rising edge of ``clk``
+appears with ``m_axis_tvalid`` right after the 17th edge that follows. The
+line-timing controller must delay the frame's metadata by these 17 cycles. The
+latency holds only while ``m_axis_tready`` stays high. Under backpressure the
+pixels leave later, with ``tuser`` and ``tlast`` still attached to them.
 
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in`` to ``scan_out``. Each chain
-inverts, because the scan flip-flop has only an inverted output. In the shift
-mode, hold ``scan_en`` and ``test_mode`` high and run ``clk`` at up to 100 MHz.
-Every register of the block then shifts on ``clk``, the control registers
-included.
+Every register of the block is a scan register, in 16 chains from
+``scan_in[k]`` to ``scan_out[k]``. Each flop inverts the data that it shifts,
+because the scan flop has only an inverted output, so a chain of odd length
+inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Data at ``scan_out``
+   * - 0
+     - ``ctl_clk``
+     - 245
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 659
+     - inverted
+   * - 3, 6, 9, 12, 15
+     - ``clk``
+     - 660
+     - not inverted
+
+To shift, hold ``scan_en`` and ``test_mode`` high and run ``clk`` at up to
+100 MHz. ``scan_en`` opens every clock gate, so the control registers shift on
+``clk`` as well, and chain 0 needs no lockup latch because it holds only the
+control registers. A full load takes 660 cycles. ``test_mode`` bypasses the
+reset synchronizers.
+
+In the functional mode, hold ``scan_en`` and ``test_mode`` low. ``scan_out``
+then carries the last register of each chain and has no defined value. Only
+the shift is constrained and simulated in this release. Capture has no
+constraints and no test patterns.
+
+Estimates and open points
+-------------------------
+
+The kit gives the SRAM macro a typical view only, and several figures rest on
+it:
+
+- SRAM timing uses that one view at SS and at FF, with its delays derated by
+  10% in place of 5% and its setup and hold checks raised by 10%. Every path
+  into or out of an SRAM is an estimate.
+- Power and the static drop count each macro at 3 mW.
+- The GDS holds no SRAM layout, only its outline. DRC sees nothing inside it,
+  and LVS traces the wires to its LEF pins. The chip's DRC and LVS will treat it
+  the same way.
+
+Hold inside the block is at least +10.1 ps in both modes at SS and FF, which
+leaves more than the 4 to 6 ps by which flat timing in a chip has read worse on
+this kit. Report any hold miss inside an instance rather than mending it at the
+chip.
+
+The block's parasitics include nothing above its own wiring. Coupling from the
+line-buffer buses in the M7 bands, and from chip wires on M9, has not been
+timed. Time it flat at the chip with the chip's extraction.
+
+Figures
+-------
+
+The outline, the pins, the bands and the straps are fixed at the floorplan and
+were read from the final DEF and the abstract. The hold margin, the static drop
+and the power come from the whole sign-off of the released design (run record
+"Closure of the hold margin, the clock tree and the flow's timing", section
+"Sign-off"). The clock latencies come from the project's clock report of the
+clock tree stage, on placement parasitics (run record "Scan chains and clock
+tree", section "Second tree"), and the chain lengths from the scan stitch.

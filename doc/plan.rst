@@ -326,6 +326,24 @@ clamped at the second.
 The block is flat, so there is no hierarchy to time flat, and every figure of the
 sign-off timing is the whole block's.
 
+Clock tree and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One tree is built from the ``clk`` pin for both clocks, with the divider next
+to the pin, so that ``ctl_clk`` branches off near the root. The tree balances
+every gated group of registers against the free ones. Its insertion delay sets
+the port timing that the chip sees, so it is kept shallow (about 300 ps at SS).
+Each SRAM takes its clock from a buffer of its own, about 30 to 50 ps ahead of
+the registers that drive it at FF, which covers most of its 55 ps input hold.
+The read data then has the SRAM's access time to cover the lead at the read
+registers.
+
+Hold is repaired on the routed and extracted layout to 10 ps in both modes at
+SS and FF. A hardened block timed flat inside a chip on this kit has read 4 to
+6 ps less hold than the block alone, so the block must keep at least 6 ps of
+its own. The other 4 ps cover the hold ECO's rounds, each of which times one
+mode at one corner and can take a little from the others.
+
 Floorplan
 ---------
 
@@ -378,7 +396,9 @@ The power grid has M1 and M2 rails, M5 and M6 straps every 5.4 um (M5 over the
 macros joins their M4 supply pins), M7 straps in pairs only between the
 reserved bands, and M8 straps every 10.8 um, which are the block's supply pins.
 The static drop must stay within 3% on each rail, with each macro counted at
-3 mW.
+3 mW. Decap cells fill part of the free row space before detailed routing,
+first in the channels, then beside the clock buffers and in the densest part
+of the lane area, and plain fillers take the rest.
 
 Closure rules
 ~~~~~~~~~~~~~

@@ -458,4 +458,6 @@ buffer at the tree stages, and 35 took one after global routing (one each,
 where the fences hold five). The ``clk`` registers of the channels, the
 lanes, the matrix and the queue now lie within 5 ps of each other on average at
 SS. Hold at the SRAM inputs after the ECO, the hold ECO itself and sign-off
-were not run on the second tree.
+were not run in these trials. The whole flow and sign-off on the second tree
+are in the closure record ("Closure of the hold margin, the clock tree and the
+flow's timing").

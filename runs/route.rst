@@ -198,6 +198,10 @@ on VSS, as in the whole sign-off without decaps. Neither the power check nor the
 and the decaps' gate leakage is counted nowhere, because the cells have no
 Liberty view.
 
+These runs used the first clock tree. The final design, on the second tree,
+holds 26,335 decaps (81.4 pF, estimated), and its figures are in the closure
+record ("Closure of the hold margin, the clock tree and the flow's timing").
+
 Decaps placed after routing would also have been clean here. On the database
 without decaps after its hold ECO (``10_eco``), ``filler_placement`` with the
 decap cells in its list placed 53,140 decaps, and ``drt::check_drc`` then

@@ -4,16 +4,16 @@ ccm,bench_latency_cycles,17
 ccm,bench_rate_pct,100
 ccm,bench_stream_begin_ns,5174.5
 ccm,bench_stream_end_ns,9269.5
-ccm,cell_area_um2,8015.95
+ccm,cell_area_um2,7712.75
 ccm,core_area_um2,34113
 ccm,die_area_um2,35753
 ccm,excepted_endpoints,8
 ccm,exceptions,5
-ccm,hold_slack_ns,0.002082
+ccm,hold_slack_ns,0.010138
 ccm,max_delays_ns,1
 ccm,period_ns,1
-ccm,power_mw,59.6271
-ccm,setup_slack_ns,0.023384
+ccm,power_mw,58.3569
+ccm,setup_slack_ns,0.033845
 ccm,synth_cells,42640
 ccm,timed_endpoints,42988
-ccm,wire_length_um,363864
+ccm,wire_length_um,347222
