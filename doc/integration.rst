@@ -44,7 +44,9 @@ the timing of the chip without a build.
      - The final Verilog netlist, with the clock tree, the scan chains and the
        hold buffers.
    * - SPEF SS and FF
-     - Parasitics of the routed block, for flat timing of the chip.
+     - Parasitics of the routed block, for flat timing of the chip. The kit
+       has one set of extraction rules, so both files hold the same
+       extraction.
    * - SDC
      - The constraints of the modes ``func`` and ``shift``, written flat.
 
@@ -594,8 +596,7 @@ Figures
 
 The outline, the pins, the bands and the straps are fixed at the floorplan and
 were read from the final DEF and the abstract. The hold margin, the static drop
-and the power come from the whole sign-off of the released design (run record
-"Closure of the hold margin, the clock tree and the flow's timing", section
-"Sign-off"). The clock latencies come from the project's clock report of the
+and the power come from the clean-checkout sign-off of release 1.0 (run
+record "Sign-off from a clean checkout"). The clock latencies come from the project's clock report of the
 clock tree stage, on placement parasitics (run record "Scan chains and clock
 tree", section "Second tree"), and the chain lengths from the scan stitch.

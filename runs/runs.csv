@@ -11,3 +11,5 @@ ci-2,2026-12-21 09:55,bash .ci/run (clean clone),stitched chains,9,detailed plac
 signoff-1,2026-12-21 12:47,make signoff SIGNOFF_ARGS=--record (clean clone of 5ef5f9d),frozen RTL,9,GDS and full sign-off,42640,8016,23.4,0.0,2.1,0,0 outside stock classes,signoff.rst
 timing-base,2026-12-21 13:35,make final gds views; signoff run signoff/ccm.toml --only timing,frozen RTL (rebuild of the first signed-off design),9,sign-off timing,,8016,23.4,0.0,2.1,0,,worst_paths.rst
 closure-1,2026-12-21 14:22,make final views gds; signoff run signoff/ccm.toml -D build=build -j 4 --record,frozen RTL; second tree; decaps; sign-off extraction; hold ECO at 10 ps,9,GDS and full sign-off,42640,7713,33.8,0.0,10.1,0,0 outside stock classes,closure.rst
+signoff-2,2026-12-21 15:46,make signoff SIGNOFF_ARGS=--record (clean clone of 9248e8a),frozen RTL; release 1.0,9,GDS and full sign-off,42640,7713,33.8,0.0,10.1,0,0 outside stock classes,signoff.rst
+release-1,2026-12-21 16:01,signoff run signoff/ccm.toml --release -j 3 (same clone),frozen RTL; release 1.0,9,release sign-off,42640,7713,33.8,0.0,10.1,0,0 outside stock classes,signoff.rst

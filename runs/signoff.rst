@@ -1,6 +1,85 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.0
+-----------
+
+Release 1.0 is commit 9248e8a. In a fresh clone of it, with an empty build
+folder, two runs were made:
+
+- ``make signoff SIGNOFF_ARGS=--record``: the whole flow from synthesis to GDS
+  and the views (about 9 minutes of layout stages on eight threads), the
+  sign-off command with four jobs (29 minutes), then the project's own target
+  scripts. The verdict was ``SIGNOFF PASS ccm: 29 passed; not applicable:
+  frozen, antenna, levels, faults, record``. The recorded figures equal those
+  already committed in ``runs/signoff.csv``, so the file did not change.
+- ``signoff run signoff/ccm.toml --release -j 3`` on the same build, side by
+  side with the first (38 minutes). The verdict was ``SIGNOFF PASS ccm: 30
+  passed; not applicable: frozen, antenna, levels, faults``, with the record
+  check comparing every main figure with ``runs/signoff.csv``.
+
+``make handoff`` in the same clone then gathered the nine hand-off files with
+their list, which names the commit and a clean tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First sign-off (5ef5f9d)
+     - Release 1.0 (9248e8a)
+   * - setup slack, worst of both modes at SS, TT and FF
+     - +23.4 ps
+     - +33.8 ps
+   * - hold slack, worst of both modes and corners
+     - +2.1 ps
+     - +10.1 ps (FF), +30.2 ps at SS
+   * - static IR drop
+     - VDD 0.92%, VSS 0.87%
+     - VDD 0.47%, VSS 0.53% (limit 3%)
+   * - power on the workload (SRAMs at 3 mW each, an estimate)
+     - 59.6 mW
+     - 58.4 mW
+   * - standard-cell area after routing
+     - 8,016 um2
+     - 7,713 um2 in a 34,113 um2 core (35,753 um2 die)
+   * - wire length
+     - 363,864 um
+     - 347,220 um
+   * - committed views equal to the built ones
+     - not checked
+     - LEF, SS and FF models (``rebuilt``)
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 100% lines, 98.9% branches
+     - the same
+
+From the report of the release run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 798 s
+    PASS  clocks       16 of 16 items passed, 1494 s
+    PASS  drc          3 of 3 items passed, 2277 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own scripts passed in the first run: the floorplan and chain
+checks (18 passed on the placed and on the clocked layouts), the clock report
+(11 passed), the M7 band check, the SLVT share (13.6% of 49,657 cells in the
+final netlist), the drop check against 3% per rail, the four-state reset
+simulation on the RTL and the final netlist, and the scan shift through all 16
+chains of the final netlist (0 mismatches). CI (``.ci/run`` in a fresh clone
+with an empty ``HOME``) passed its 7 steps on the same commit.
+
+What was not checked in full: the DRC deck ran on 74 of the die's 368 windows,
+as sign-off draws them, and 55,730 markers fell in the 14 rules that stock
+blocks break too. The SRAM is a black box in DRC and LVS, and its timing,
+power and drop are estimates from its typical-only view. The run record
+"Closure of the hold margin, the clock tree and the flow's timing" gives the
+causes of the changes since the first sign-off.
+
+First sign-off
+--------------
+
 Run: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 5ef5f9d
 (RTL frozen at 036797c), in an empty build folder. The commits after it change
 only documents, the routed picture and its make target. The flow took about 5 minutes from synthesis to GDS and
