@@ -23,7 +23,7 @@ GDS_LEFS := $(TECH_LEF) $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 GDS_CELLS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 VIEWS := $(addprefix $(VIEW_DIR)/,ccm.lef ccm.v ccm_func.sdc ccm_shift.sdc ccm_ss.lib ccm_ff.lib ccm_ss.spef ccm_ff.spef)
 
-.PHONY: route eco fill final views gds route-checks own-checks signoff route-picture
+.PHONY: route eco fill final views gds route-checks own-checks signoff-ccm route-picture
 
 # Run one stage script in the router's tool with the routing threads, log it and record its wall time
 define route_stage
@@ -141,7 +141,7 @@ own-checks: $(FINAL_DEF) $(ROUTE_DIR)/ccm_final.v
 	exit $$status
 
 # Build everything to GDS, run the whole sign-off on this build folder, then the project's own scripts
-signoff: gds views final route-checks
+signoff-ccm: gds views final route-checks
 	signoff run signoff/ccm.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > $(BUILD)/signoff-full.log 2>&1; \
 	  status=$$?; tail -n 60 $(BUILD)/signoff-full.log; \

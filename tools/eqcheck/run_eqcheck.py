@@ -27,8 +27,8 @@ def libraries():
     return files
 
 
-def sources():
-    listing = ROOT / "rtl" / "ccm.f"
+def sources(listing=None):
+    listing = listing or ROOT / "rtl" / "ccm.f"
     if not listing.is_file():
         sys.exit(f"FAIL: {listing} not found")
     names = [line.strip() for line in listing.read_text().splitlines()]
@@ -64,6 +64,8 @@ def main():
     parser.add_argument("--stages", type=Path, help="stages of the synthesis run, as hints")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("--lanes", help="LANES of a trial synthesis; the RTL default otherwise")
+    parser.add_argument("--rtl-list", type=Path, help="file list of another RTL, such as an ECO's patched copy, "
+                        "with paths from the repository's root")
     args = parser.parse_args()
 
     # Work in the real folder, since the checker refuses paths through links
@@ -88,7 +90,11 @@ def main():
     if args.lanes:
         command += ["-G", f"LANES={args.lanes}"]
     print("writing the reference", flush=True)
-    result = subprocess.run(command + sources(), cwd=ROOT)
+    rtl_list = None
+    if args.rtl_list:
+        rtl_list = args.rtl_list if args.rtl_list.is_absolute() else ROOT / args.rtl_list
+    print(f"reference from {rtl_list or ROOT / 'rtl' / 'ccm.f'}", flush=True)
+    result = subprocess.run(command + sources(rtl_list), cwd=ROOT)
     if result.returncode != 0:
         sys.exit(f"FAIL: reference not written (exit {result.returncode})")
     kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
