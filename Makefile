@@ -3,7 +3,7 @@
 BUILD ?= build
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all model-test ci signoff-ci early check-tools
+.PHONY: all model-test ci signoff-ci early check-tools signoff
 
 all: layout
 
@@ -16,6 +16,7 @@ include tools/ci.mk
 include tools/checks.mk
 include tools/route.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -32,3 +33,10 @@ early: $(LAYOUT_DIR)/7_placed.odb
 # Run every CI step and count the results
 ci:
 	bash scripts/ci_steps.sh model-test unit signoff-ci synth layout equivalence early
+
+# Sign off release 1.0 and then the release 1.1 ECO built on it, each with the project's own scripts
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-ccm || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
