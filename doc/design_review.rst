@@ -119,3 +119,80 @@ case. The run records in ``runs/`` give their results.
        cancelled write slot is sent again after the release, and the response
        follows the write.
      - ``commit_order`` (core reset inside the commit window)
+
+Release 1.1
+-----------
+
+The white clip of release 1.1, made as an ECO on the routed 1.0 database, had
+the same review before its RTL and scripts were written. The reviewer read the
+statement of work, the plan with its release 1.1 section, and the released
+interface, specification and integration notes. Every row was accepted, and
+the patched specification and the ECO carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - Clip placed after the final add of the matrix's last stage. That stage
+       had about 55 ps left at the 1.0 sign-off, and a 12-bit compare of the
+       rounded result with ``CLIP_LEVEL`` adds three or more cells after the
+       carry-propagate add, about 95 to 115 ps at SS, so the stage misses by 40
+       to 60 ps. Neither the frozen placement nor the fixed latency leaves room.
+     - The clip sits on the registered matrix result on its way into the output
+       queue, where the path was a bare copy. The white level is sampled there,
+       and a disabled frame samples 4095, so no enable bit travels further.
+     - ECO sign-off ``slack`` at SS in ``func``, with the worst path through the
+       clip on record (run record "Release 1.1 ECO")
+   * - E2
+     - medium
+     - The ``clk`` chains hold 659 or 660 flops and the 1.0 integration notes
+       give a full load of 660 cycles. The 12 new ``clk`` flops make one chain
+       671 or 672 long, so a tester that shifts 660 cycles reads that chain
+       wrong, and chain 0 grows from 245 to 257.
+     - The new chain table and load count are in the integration notes, under
+       what changed since 1.0.
+     - scan shift simulation through every chain of the ECO's netlist, with the
+       lengths that it traces (``make eco-checks``)
+   * - E3
+     - medium
+     - The 1.0 abstract obstructs only the block's own shapes on M3 to M6 and
+       leaves the tracks between them open. A chip wire in such a track can
+       meet a new ECO wire, a short that only chip DRC and LVS would find.
+     - The 1.1 abstract obstructs M1 to M6 over the whole block and M7 outside
+       the eight bands. The integration notes tell the chip to take the new LEF
+       and to rerun its routing checks over both instances.
+     - sign-off ``rebuilt`` on the committed 1.1 LEF, and the abstract check
+       (``make eco-abstract-check``)
+   * - E4
+     - medium
+     - New scan hops join a new flop to a 1.0 flop on another branch with no
+       logic between them (the 1.0 hop of this kind read +2.7 ps at FF before
+       its repair). A repair after the last route leaves its buffers unrouted,
+       and no repair leaves hold at about zero against the promised margin.
+     - Setup and hold are repaired to the 10 ps margin before the incremental
+       route, with every 1.0 cell fixed and new cells on free sites. The ECO's
+       own targets ask setup of at least +20 ps and hold of at least +6 ps.
+     - ECO sign-off ``slack``, ``routing`` and ``goals``
+   * - E5
+     - low
+     - ``ctl_rst_n`` just before a frame start returns ``CLIP`` to ``0x0FFF``
+       before that frame's first pixel reaches the clip. The frame is corrected
+       with its captured grid but clipped at 4095, which disagrees with a model
+       that keeps the level from before the reset.
+     - The rule as built and specified: a frame takes the value that ``CLIP``
+       holds at its sampling edge, whether a write or a control reset put it
+       there.
+     - ``control_reset``, with a level set and a frame start inside the reset
+       window
+
+The reviewer also worked these cases through and found them sound: a level of
+0 and of 4095, ``ENABLE`` off, one-pixel frames back to back, the white level
+under ``rst_n`` alone, the parity of the scan chains, and the lock and frozen
+rules of the ECO's sign-off configuration.
