@@ -3,7 +3,7 @@
 BUILD ?= build
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all model-test ci signoff-ci early check-tools signoff
+.PHONY: all model-test ci signoff-ci eco-ci early check-tools signoff
 
 all: layout
 
@@ -17,6 +17,7 @@ include tools/checks.mk
 include tools/route.mk
 include tools/handoff.mk
 include tools/eco.mk
+include tools/eco_handoff.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -25,6 +26,10 @@ model-test:
 # Judge the lock, the design description, the testbench, its mutants and its coverage
 signoff-ci:
 	signoff run signoff/ccm.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ci
+
+# Judge the ECO's patched sources in the same way
+eco-ci: $(ECO_LIST)
+	signoff run signoff/ccm_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-ci
 
 # Judge the constraints and taps on the placed design
 early: $(LAYOUT_DIR)/7_placed.odb

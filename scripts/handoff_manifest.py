@@ -13,10 +13,19 @@ CONTENTS = {
     "ccm_ss.lib": "timing model at SS (0.63 V, 100 C), functional mode",
     "ccm_ff.lib": "timing model at FF, functional mode",
     "ccm.v": "final netlist with scan chains, without tap and filler cells",
-    "ccm_ss.spef": "parasitics extracted from the routed layout, slow corner",
-    "ccm_ff.spef": "parasitics extracted from the routed layout, fast corner",
+    "ccm_ss.spef": "parasitics extracted from the routed layout with the kit's one set of extraction rules, "
+                   "for timing at the slow corner",
+    "ccm_ff.spef": "the same extraction as ccm_ss.spef, for timing at the fast corner",
     "ccm_func.sdc": "constraints of the functional mode, as read after routing, with every value resolved",
     "ccm_shift.sdc": "constraints of the scan shift mode, as read after routing, with every value resolved",
+}
+
+# Files whose content differs in a release from the first
+RELEASE_CONTENTS = {
+    "1.1": {
+        "ccm.lef": "abstract: outline, signal pins and M8 supply pins as in release 1.0, with M1 to M6 obstructed over "
+                   "the whole block except the openings at the signal pins, and M7 outside the reserved bands",
+    },
 }
 
 
@@ -45,19 +54,22 @@ def main():
     parser.add_argument("--command", required=True, help="make command that built the folder")
     parser.add_argument("--build", required=True, help="build folder")
     parser.add_argument("--root", default=".", help="source checkout")
+    parser.add_argument("--release", default="1.0", choices=["1.0"] + sorted(RELEASE_CONTENTS),
+                        help="release that the folder holds")
     args = parser.parse_args()
 
-    print(f"handoff_manifest: listing {args.folder}")
+    print(f"handoff_manifest: listing {args.folder} as release {args.release}")
+    contents = dict(CONTENTS, **RELEASE_CONTENTS.get(args.release, {}))
     missing = []
     rows = []
-    for name, content in CONTENTS.items():
+    for name, content in contents.items():
         path = os.path.join(args.folder, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             missing.append(name)
             continue
         rows.append((name, content, os.path.getsize(path), digest(path)))
         print(f"handoff_manifest: {name} {rows[-1][2]} bytes")
-    extra = sorted(set(os.listdir(args.folder)) - set(CONTENTS) - {"MANIFEST.rst"})
+    extra = sorted(set(os.listdir(args.folder)) - set(contents) - {"MANIFEST.rst"})
     if missing or extra:
         if missing:
             print(f"handoff_manifest: FAIL missing or empty: {', '.join(missing)}")
@@ -74,9 +86,10 @@ def main():
     else:
         source = f"They come from commit ``{commit}`` in a clean tree."
 
+    title = f"Borbalo-CCM release {args.release} hand-off"
     lines = [
-        "Borbalo-CCM hand-off",
-        "====================",
+        title,
+        "=" * len(title),
         "",
         f"These files were built by ``{args.command}`` in ``{os.path.abspath(args.build)}``.",
         source,
