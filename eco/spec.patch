@@ -12,7 +12,16 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - ``s_axis_tready`` and ``m_axis_tvalid`` low. AXI4-Lite keeps working,
         except that a committing word is not accepted.
     * - ``ctl_rst_n`` alone
-@@ -91,11 +91,15 @@
+@@ -79,6 +79,8 @@
+      - at least 3, at most 6
+    * - ``ctl_rst_n`` falls: AXI4-Lite ready and valid outputs low
+      - at most 12
++   * - ``ctl_rst_n`` falls: control registers, ``CLIP`` among them, take their reset values
++     - at most 12
+    * - ``ctl_rst_n`` rises: AXI4-Lite ready outputs may rise
+      - at most 12
+    * - both resets asserted: ``ctl_clk_out`` stops low
+@@ -91,11 +93,15 @@
  
  After ``rst_n`` alone, the configuration shadow holds its reset values (engine
  disabled) until the next pixel with ``tuser`` arrives, so pixels before that pass
@@ -31,7 +40,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``ctl_rst_n`` was asserted still writes its node, exactly as committed, but its
  write response is not sent.
  
-@@ -251,7 +255,12 @@
+@@ -251,7 +257,12 @@
       - ``STATUS``
       - read only
       - see fields
@@ -45,7 +54,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``0x0020``
       - ``COEF01``
       - read/write
-@@ -282,7 +291,12 @@
+@@ -282,7 +293,12 @@
  answers them OKAY.
  
  ``ENABLE`` = 0 passes every pixel through unchanged with the same latency. With
@@ -59,7 +68,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Legal ranges
  ~~~~~~~~~~~~
-@@ -319,6 +333,11 @@
+@@ -319,6 +335,11 @@
       - 0 to 11
       - (none)
       - 11
@@ -71,7 +80,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  The grid has ``NODES_X`` x ``NODES_Y`` x ``NODES_Z`` nodes, and a cell is
  2^``SHIFT_X`` pixels wide, 2^``SHIFT_Y`` rows high and 2^``SHIFT_Z`` luma codes
-@@ -326,7 +345,30 @@
+@@ -326,7 +347,34 @@
  
  ``STATUS.LANES`` reads the lane count of the build. ``CORE_RESET`` is 1 while the
  core domain is in reset. ``COMMIT_BUSY`` is 1 from the acceptance of a committing
@@ -96,6 +105,10 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 +The level is kept to the frame's last pixel, and the next ``tuser`` pixel samples
 +again, so one-pixel frames back to back each take their own level.
 +
++``CLIP`` changes only at rising edges of ``ctl_clk``, which are every second
++edge of ``clk``. A write can therefore land exactly on a frame's sampling edge
++only when that edge is also a ``ctl_clk`` edge.
++
 +``CTRL``, ``GRID`` and ``CELL`` are taken at edge *n* and ``CLIP`` 16 cycles
 +later, so a write between the two is seen by the clip and not by the rest of
 +the frame's configuration. Write ``CLIP`` in vertical blanking, like the grid,
@@ -103,7 +116,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Loading the grid
  ~~~~~~~~~~~~~~~~
-@@ -391,6 +433,22 @@
+@@ -391,6 +439,22 @@
     * - Frames back to back
       - No blanking is needed. Each frame keeps its own configuration to its
         last pixel.
