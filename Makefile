@@ -37,7 +37,7 @@ early: $(LAYOUT_DIR)/7_placed.odb
 
 # Run every CI step and count the results
 ci:
-	bash scripts/ci_steps.sh model-test unit signoff-ci synth layout equivalence early
+	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci synth layout equivalence early
 
 # Sign off release 1.0 and then the release 1.1 ECO built on it, each with the project's own scripts
 signoff:
