@@ -21,8 +21,17 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``ctl_rst_n`` rises: AXI4-Lite ready outputs may rise
       - at most 12
     * - both resets asserted: ``ctl_clk_out`` stops low
-@@ -91,11 +93,15 @@
+@@ -89,13 +91,24 @@
+ A transfer that you offer in the first cycle after a reset ends simply waits
+ for its ready.
  
++Hold each reset input low for at least 12 cycles of ``clk``, and release one
++reset at least 12 cycles before you assert the other if each is to act alone.
++A shorter pulse reaches the registers only after its release at the port, so a
++transfer offered right after that release can be accepted just before the
++reset arrives, and is then lost. Two pulses closer together than 12 cycles can
++overlap inside the block and act as both resets.
++
  After ``rst_n`` alone, the configuration shadow holds its reset values (engine
  disabled) until the next pixel with ``tuser`` arrives, so pixels before that pass
 -through unchanged. The position counters restart at column 0, row 0.
@@ -40,7 +49,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``ctl_rst_n`` was asserted still writes its node, exactly as committed, but its
  write response is not sent.
  
-@@ -251,7 +257,12 @@
+@@ -251,7 +264,12 @@
       - ``STATUS``
       - read only
       - see fields
@@ -54,7 +63,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``0x0020``
       - ``COEF01``
       - read/write
-@@ -282,7 +293,12 @@
+@@ -282,7 +300,12 @@
  answers them OKAY.
  
  ``ENABLE`` = 0 passes every pixel through unchanged with the same latency. With
@@ -68,7 +77,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Legal ranges
  ~~~~~~~~~~~~
-@@ -319,6 +335,11 @@
+@@ -319,6 +342,11 @@
       - 0 to 11
       - (none)
       - 11
@@ -80,7 +89,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  The grid has ``NODES_X`` x ``NODES_Y`` x ``NODES_Z`` nodes, and a cell is
  2^``SHIFT_X`` pixels wide, 2^``SHIFT_Y`` rows high and 2^``SHIFT_Z`` luma codes
-@@ -326,7 +347,34 @@
+@@ -326,7 +354,34 @@
  
  ``STATUS.LANES`` reads the lane count of the build. ``CORE_RESET`` is 1 while the
  core domain is in reset. ``COMMIT_BUSY`` is 1 from the acceptance of a committing
@@ -116,7 +125,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Loading the grid
  ~~~~~~~~~~~~~~~~
-@@ -391,6 +439,22 @@
+@@ -391,6 +446,22 @@
     * - Frames back to back
       - No blanking is needed. Each frame keeps its own configuration to its
         last pixel.

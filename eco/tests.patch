@@ -195,7 +195,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/gen_cases.
      return case
  
  
-@@ -572,6 +668,39 @@
+@@ -572,6 +668,57 @@
      case.action(CTL_WAIT)
      case.read(m.CTRL)
      assert first[1] == held[0]
@@ -232,10 +232,28 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/gen_cases.
 +    case.action(CTL_WAIT)
 +    case.read(m.CLIP)
 +    case.action(WAIT_OUT, start[1])
++
++    # Short reset right after a committing handshake. The node is still written, and its
++    # response is dropped, so no response may show until the next write is answered.
++    old = case.registers.grid.copy()
++    addr, data = stage(case, 1, 1, 1, [rng.randrange(-1500, 1500) for _ in range(9)])
++    case.action(CTL_RESET, 6, ON_WRITE)
++    case.write(addr, data)
++    case.registers.reset()
++    case.action(CTL_WAIT)
++    case.action(WAIT_CYCLES, 40)
++    case.configure(1, nodes, shifts)
++    committed = case.frame(32, 8, smooth_image(rng, 32, 8))
++    pixels = [(word, tuser, tlast) for word, tuser, tlast, *_ in case.pixels[committed[0]:committed[1]]]
++    assert node_weights(pixels, case.registers.config()).get((1, 1, 1), 0) >= 256
++    before = m.process_stream(pixels, [case.registers.config()], old, [case.registers.clip_level()])
++    assert any(record[5] != out for record, (out, _, _) in zip(case.pixels[committed[0]:committed[1]], before))
++    case.release(committed[1])
++    case.action(WAIT_OUT, committed[1])
      return case
  
  
-@@ -639,6 +768,15 @@
+@@ -639,6 +786,15 @@
      fifth = case.frame(16, 2, random_image(rng))
      case.release(fifth[1])
      case.action(WAIT_OUT, fifth[1])
@@ -251,7 +269,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/gen_cases.
      return case
  
  
-@@ -840,6 +978,61 @@
+@@ -840,6 +996,61 @@
          case.action(RESP_WAIT)
          case.action(WAIT_OUT, target[1])
          cell = before.cell_word()
@@ -313,7 +331,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/gen_cases.
      return case
  
  
-@@ -936,6 +1129,36 @@
+@@ -936,6 +1147,36 @@
      frame = case.frame(4, 13, lambda x, y: pixel_for_luma(rng, rng.randrange(2048, 4096), 800))
      case.release(frame[1])
      case.action(WAIT_OUT, frame[1])
@@ -428,7 +446,33 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
              end else begin
                if (accept_cycle[sink_index] < tag_handshake[tag]) begin
                  use_new = 1'b0;
-@@ -1041,11 +1056,16 @@
+@@ -861,6 +876,8 @@
+   // AXI4-Lite monitor on ctl_clk_out
+   always @(posedge ctl_clk_out) begin
+     bit window;
++    bit settled;
++    bit waiting;
+     int slot;
+     if (ctl_clk_out === 1'b1 && !finished) begin
+       ctl_edge_before = ctl_edge;
+@@ -890,6 +907,16 @@
+         end
+       end
+ 
++      // No write response unless a write of this control epoch waits for one. After a
++      // control reset alone this is judged from the assertion bound on, through the release
++      // window too, because a commit that the reset cut off must never answer.
++      settled = powered_up && core_fall_cycle < core_rise_cycle && core_rise_cycle < ctl_fall_cycle
++                && cycle - 1 - ctl_fall_cycle >= CTL_ASSERT_MAX;
++      waiting = expect_head != expect_tail && expect_epoch[(expect_tail - 1) % RESPONSE_SLOTS] == ctl_epoch;
++      if ((!window || settled) && snap_bvalid === 1'b1 && !waiting) begin
++        fail("s_axil_bvalid high with no write waiting for a response");
++      end
++
+       // Held responses
+       if (!window && previous_bvalid_held && (snap_bvalid !== 1'b1 || snap_bresp !== previous_bresp)) begin
+         fail("s_axil_bvalid or s_axil_bresp changed before s_axil_bready");
+@@ -1041,11 +1068,16 @@
            tag_handshake[write_tag] = cycle;
            tag_response[write_tag] = NEVER;
            tag_config[write_tag] = write_config;
@@ -445,7 +489,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
          response_due = (write_address & 16'hFFFC) != ADDR_COMMIT;
          write_handshakes++;
          last_progress = cycle;
-@@ -1110,6 +1130,8 @@
+@@ -1110,6 +1142,8 @@
        repeat (3) @(posedge ctl_clk_out);
        @(negedge clk);
      end
@@ -454,7 +498,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
      s_axil_awvalid = 1'b1;
      s_axil_wvalid = 1'b1;
      wait (write_handshakes > handshakes || !ctl_rst_n);
-@@ -1244,6 +1266,21 @@
+@@ -1244,6 +1278,21 @@
          ctl_request = 1'b1;
          wait (ctl_rst_n);
        end
@@ -476,7 +520,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
        CTL_WAIT: begin
          wait ((ctl_assert_at == NEVER && ctl_release_at == NEVER && !ctl_on_write && ctl_rst_n) || finished);
        end
-@@ -1310,6 +1347,74 @@
+@@ -1310,6 +1359,74 @@
      endcase
    endtask
  
@@ -551,7 +595,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
    task automatic run_record(input logic [127:0] record, output bit more);
      int kind;
      int flags;
-@@ -1336,7 +1441,9 @@
+@@ -1336,7 +1453,9 @@
            partner = records[program_counter];
            read_paired = 1'b1;
            paired_write_handshake = NEVER;
@@ -562,7 +606,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
            fork
              axi_read(record, done);
              axi_write(partner[111:96], partner[31:0], partner[35:32], partner[117:116], field(partner, 118, 6),
-@@ -1351,7 +1458,13 @@
+@@ -1351,7 +1470,13 @@
          end
        end
        KIND_NODE: write_node(record, done);
@@ -577,7 +621,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
        default: begin
          more = 1'b0;
        end
-@@ -1376,6 +1489,7 @@
+@@ -1376,6 +1501,7 @@
        tag_handshake[n] = NEVER;
        tag_response[n] = NEVER;
        tag_config[n] = 1'b0;
@@ -585,7 +629,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
        tag_new_seen[n] = 1'b0;
      end
      for (int n = 0; n < 5; n++) begin
-@@ -1399,7 +1513,7 @@
+@@ -1399,7 +1525,7 @@
      end
  
      // Load the case
@@ -594,7 +638,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
      $readmemh(path, records);
      while (control_count < MAX_RECORDS && field(records[control_count], 124, 4) != KIND_PIXELS
             && field(records[control_count], 124, 4) != KIND_END) begin
-@@ -1425,6 +1539,7 @@
+@@ -1425,6 +1551,7 @@
      status_read = '0;
      status_read[111:96] = ADDR_STATUS;
      status_read[63:32] = 32'hFFFF_FEF0;
@@ -602,7 +646,7 @@ diff -ruN -x cases -x __pycache__ -x '*.pyc' -x .pytest_cache a/tests/tb/ccm_tb.
      axi_read(status_read, done);
      lanes = last_read_data[3:0];
      if (!done || lanes < 5 || lanes > 9) begin
-@@ -1433,6 +1548,7 @@
+@@ -1433,6 +1560,7 @@
      end
      latency = (lanes == 9) ? 17 : 18;
      queue_size = (lanes == 9) ? 20 : 11;
