@@ -12,7 +12,7 @@ ECO_VIEW_ENV := BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT) ROUTE_THREADS=$(ROUTE_TH
 ECO_HANDOFF_DIR := $(BUILD)/handoff-1.1
 ECO_COMMITTED_VIEWS := views/1.1/ccm.lef views/1.1/ccm_ss.lib views/1.1/ccm_ff.lib
 
-.PHONY: eco-views eco-abstract-check eco-handoff eco-views-update
+.PHONY: eco-views eco-abstract-check eco-handoff eco-views-update eco-port-timing
 
 # Write one corner's views of the ECO in laypnr, log it and record its wall time
 define eco_views_session
@@ -58,3 +58,8 @@ eco-handoff: $(ECO_LAYOUT)/ccm.gds $(ECO_VIEWS) eco-abstract-check
 eco-views-update: $(addprefix $(ECO_VIEW_DIR)/,$(notdir $(ECO_COMMITTED_VIEWS))) eco-abstract-check
 	mkdir -p views/1.1
 	cp $(addprefix $(ECO_VIEW_DIR)/,$(notdir $(ECO_COMMITTED_VIEWS))) views/1.1/
+
+# Tabulate the committed 1.1 models' timing at every port for the integration notes
+eco-port-timing:
+	$(PYTHON) scripts/port_timing.py --slow views/1.1/ccm_ss.lib --fast views/1.1/ccm_ff.lib --rtl rtl/ccm.sv \
+	  --config signoff/ccm_eco.toml --sdc constraints/ccm_func.sdc --target eco-port-timing --out doc/port_timing_1_1.rst
