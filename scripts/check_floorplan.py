@@ -173,6 +173,16 @@ def wire_rects(layout, section, widths):
                     width = widths.get(layer, 0)
                 index += 2
                 continue
+            # A patch is a rectangle relative to the last point, and a virtual point joins no wire to the last one
+            if word == "RECT" and layer and last is not None and index + 6 < len(words):
+                dx1, dy1, dx2, dy2 = (int(w) for w in words[index + 2:index + 6])
+                found.append((net, layer, last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+                index += 7
+                continue
+            if word == "VIRTUAL" and index + 4 < len(words):
+                last = (int(words[index + 2]), int(words[index + 3]))
+                index += 5
+                continue
             if word == "(" and layer:
                 x = words[index + 1]
                 y = words[index + 2]
