@@ -63,24 +63,28 @@ reason = "the two lowest address bits are ignored, and no register has a field i
 
 # What the ECO keeps of release 1.0
 # The chip's floorplan, grid and timing are built on 1.0's abstract and pins, so ports, pins and their order, the
-# outline, the placement of every 1.0 cell and the clock tree stay. The exceptions are listed below their reason.
+# outline, the placement of every 1.0 cell and the clock tree stay. The 24 new registers join the clock tree as
+# sinks of existing leaf nets, and the tie cell that held bit 12 of the read data low is removed, since that bit
+# now reads STATUS.REVISION. The decap and filler cells that gave way to the new cells are physical cells, which
+# the placement item does not judge; the ECO stage lists each one with its reason in its change report.
 [frozen]
 start = "$build/layout/ccm_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the new registers join the clock tree as sinks of existing leaf nets, and the decap and filler cells listed gave way to the new cells beside the control registers and the output queue"
+except = ["u_csr.clip_level*", "u_matrix.white_level*", "u_csr.s_axil_rdata[12]$_DFF_P__1980"]
+reason = "the new registers are added sinks of the clock tree, and the tie cell of read data bit 12 is replaced by the REVISION gate"
 
 # Targets of the ECO itself
-# The change needs 24 registers, their write, readback, response and clip gates (about 150 cells), and hold
-# buffers on the new scan hops; 300 leaves room for the hold buffers without allowing a second design.
+# The change needs 24 registers and 200 gates for the CLIP write and reset, the frame level, the address decode, the
+# read data and response, the white level and the clip of 36 result bits, and the repair took 16 hold buffers for
+# the new scan hops and address decode. 20 more leave room for a repair that differs after a rebuild.
 [[goal]]
 figure = "cells_added"
-max = 300
+max = 260
 
-# Only decap and filler cells may give way, and only on the sites the new cells take.
+# Only the tie cell of read data bit 12 goes.
 [[goal]]
 figure = "cells_removed"
-max = 200
+max = 1
 
 # No 1.0 cell moves or changes size.
 [[goal]]
@@ -91,8 +95,9 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets of the new cells, the out_pixel nets that the clip splits, the changed register inputs and the scan
-# links that the new registers break: about 200.
+# The 240 nets of the new cells, about 125 1.0 nets whose pins changed (the result bits that the clip splits, the
+# changed register inputs, the broken scan links, the scan enables and the address inputs that the decode taps),
+# and the few neighbours that the router moves.
 [[goal]]
 figure = "nets_rerouted"
 max = 400
