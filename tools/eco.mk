@@ -13,7 +13,7 @@ ECO_GDS := $(ECO_LAYOUT)/ccm.gds
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
 ECO_ENV := BUILD=$(BUILD) LAYOUT_DIR=$(ECO_LAYOUT) ROUTE_THREADS=$(ROUTE_THREADS)
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-equivalence eco-checks eco-signoff eco-picture
+.PHONY: eco-source eco-synth eco-layout eco-final eco-paths eco-equivalence eco-checks eco-signoff eco-picture
 
 # Run one ECO stage script in laypnr, log it and record its wall time
 define eco_stage
@@ -33,7 +33,7 @@ define eco_open_stage
 	@$(ECO_ENV) $(3) /usr/bin/time -f "$(2) %e s" -a -o $(ECO_LAYOUT)/logs/times.txt \
 	  $(OPENROAD) -no_splash -threads $(ROUTE_THREADS) -exit $(1) \
 	  > $(ECO_LAYOUT)/logs/$(2).log 2>&1 || { tail -n 40 $(ECO_LAYOUT)/logs/$(2).log; exit 1; }
-	@grep -h "^FLOW\|^wrote\|corner" $(ECO_LAYOUT)/logs/$(2).log || true
+	@grep -h "^FLOW\|^wrote\|corner\|: worst" $(ECO_LAYOUT)/logs/$(2).log || true
 endef
 
 # Copy the frozen sources and apply the patches, then synthesize the patched RTL with the 1.0 script
@@ -89,6 +89,12 @@ $(ECO_GDS): scripts/merge_gds.py $(ECO_FINAL_DEF)
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --abstract fakeram_256x128 \
 	  --top ccm --out $@ > $(ECO_LAYOUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/logs/merge_gds.log; rm -f $@; exit 1; }
 	@grep -v "^Warning" $(ECO_LAYOUT)/logs/merge_gds.log
+
+# Report the worst paths through the ECO's cells, in one mode and corner a session
+$(ECO_LAYOUT)/reports/eco_%_paths.rpt: eco/eco_paths.tcl $(ROUTE_COMMON) $(ECO_LAYOUT)/12_final.odb $(ECO_LAYOUT)/ccm_final.spef
+	$(call eco_open_stage,eco/eco_paths.tcl,paths_$*,FINAL_MODE=$(word 1,$(subst _, ,$*)) FINAL_CORNER=$(word 2,$(subst _, ,$*)))
+
+eco-paths: $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_LAYOUT)/reports/eco_$(mode)_$(corner)_paths.rpt))
 
 eco-layout: $(ECO_LAYOUT)/3_routed.odb
 
