@@ -58,6 +58,103 @@ macros.
 For a gate-level simulation of the netlist, use the project's SRAM model in
 ``tests/models``. The kit's model ORs a write into the old word.
 
+Release 1.1
+-----------
+
+Release 1.1 adds a programmable white clip: every output component of an
+enabled frame is clamped to ``CLIP_LEVEL``, a new register at ``0x0010``
+(interface document, "White clip"). It was made as an ECO on the routed
+release 1.0 layout. Every 1.0 cell keeps its place and size, the new registers
+and gates stand on sites that decap and filler cells gave up beside the
+control registers and the output queue, and only the nets that the change
+touched were routed again. The pins, their order, the outline, the reserved M7
+bands, the M8 supply pins, the port budgets, the latency of 17 cycles and the
+rate of one pixel per cycle are those of 1.0, so your floorplan, power grid and
+budgets stay as they are.
+
+``make eco-handoff`` builds the 1.1 set in ``build/handoff-1.1/`` with its
+manifest, and the 1.1 LEF and Liberty models are committed under
+``views/1.1/``. Take every view again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What changed
+     - What to redo at the chip
+   * - LEF
+     - Outline, signal pins and M8 supply pins are equal to 1.0's (``make
+       eco-abstract-check`` compares them). M1 to M6 are now obstructed over the
+       whole block and M7 everywhere outside the eight bands. Each signal pin is
+       left open on its own layer, with 0.072 um of the layer's spacing around it,
+       so that a chip wire can reach it.
+     - Route the chip again, and rerun its DRC and LVS over both instances. The
+       1.0 abstract left the tracks between the block's own M3 to M6 shapes
+       open, and a chip wire in such a track could now meet an ECO wire.
+   * - Liberty SS and FF
+     - The AXI4-Lite address inputs now reach the read data and the write error
+       in the same cycle (table below). Other arcs moved by at most 0.5 ps.
+     - Time the chip again with the new models.
+   * - Netlist
+     - 24 registers, 200 gates and 16 hold buffers added, one tie cell removed.
+     - Rerun gate-level simulation and the chip's equivalence with the new
+       netlist.
+   * - SPEF SS and FF
+     - New extraction of the changed layout (still one extraction in both files).
+     - Time hold flat with it.
+   * - GDS
+     - The changed layout.
+     - Merge it again.
+   * - SDC
+     - No change in the constraints.
+     - None.
+
+Firmware tells the releases apart by ``STATUS.REVISION``, which reads 1 in
+release 1.1 and 0 in 1.0. ``CLIP`` answered SLVERR in 1.0 and answers OKAY now.
+At its reset value, 4095, the block behaves as 1.0.
+
+The new registers joined two scan chains, so the chain table and the length of
+a full load changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Data at ``scan_out``
+   * - 0
+     - ``ctl_clk``
+     - 257 (245 in 1.0)
+     - inverted
+   * - 3
+     - ``clk``
+     - 672 (660 in 1.0)
+     - not inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 659
+     - inverted
+   * - 6, 9, 12, 15
+     - ``clk``
+     - 660
+     - not inverted
+
+A full load now takes 672 cycles. A tester that still shifts 660 reads chain 3
+wrong. The shift is done as in 1.0 (section "Scan").
+
+The port timing of the 1.1 models, generated as for 1.0:
+
+.. include:: port_timing_1_1.rst
+
+The AXI4-Lite inputs now need 184.0 ps of setup at SS (66.2 ps in 1.0),
+because the address of a read or write of ``CLIP`` is decoded from the pins in
+the handshake cycle. With the two-cycle exception of section "Clocks", that leaves
+the fabric 1.8 ns of the 2 ns control cycle, well inside its 1.1 ns budget. Hold inside the block is again at least
++10.1 ps at FF and +30.2 ps at SS in both modes, and setup +33.8 ps at SS, the
+1.0 figures, since the worst paths are 1.0 paths that the ECO left alone (run
+record "Release 1.1 ECO").
+
 Placement
 ---------
 
@@ -594,7 +691,9 @@ timed. Time it flat at the chip with the chip's extraction.
 Figures
 -------
 
-The outline, the pins, the bands and the straps are fixed at the floorplan and
+The release 1.1 figures come from the ECO's sign-off (run record "Release 1.1
+ECO"), its final timing and its chain table, and the 1.1 port timing from the
+committed 1.1 models. The outline, the pins, the bands and the straps are fixed at the floorplan and
 were read from the final DEF and the abstract. The hold margin, the static drop
 and the power come from the clean-checkout sign-off of release 1.0 (run
 record "Sign-off from a clean checkout"). The clock latencies come from the project's clock report of the
