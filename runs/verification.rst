@@ -54,3 +54,78 @@ copy of the RTL with the ``LANES`` default set to 5 (not committed) passed all
 ``FIGURE latency_cycles 18`` (``make -f tools/bench.mk bench`` on that copy).
 The unit bench of the lane also runs five-lane configurations
 (``make unit``: lanes 5-0 and 5-4).
+
+Release 1.1
+-----------
+
+The white clip's changes to the model, the case generator and the testbench
+are the patch ``eco/tests.patch`` and ``eco/model.patch``, written from the
+patched interface document and specification. The bench still has twelve runs.
+Every run keeps its 1.0 stimulus, with the new cases appended: the
+``registers`` run reads and writes ``CLIP`` (every level read back, strobes,
+bits above 11, a read and a write in the same cycle, ``REVISION``), the
+``frame_change`` run takes frames at levels 0, 1445, 2650 and 4095 with
+``ENABLE`` on and off, a write in mid-frame, writes timed to land 1 before, on,
+1 after and 2 after a frame's sampling edge (two of them under output
+backpressure) and one-pixel frames back to back at different levels, and the
+``core_reset``, ``control_reset`` and ``both_resets`` runs apply each reset in
+mid-frame with a level set and access ``CLIP`` in the first cycle after it
+ends, including row E5 of the design review (a control reset just after a frame
+start clips that frame at 4095). The only 1.0 expectations that moved are the
+``STATUS`` value and the response and data of the accesses to ``0x0010``.
+
+Run: ``signoff run signoff/ccm_eco.toml --only lock,design,bench,mutants,coverage
+-j 3`` on the patched copy (``make eco-ci``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12
+   * - Mutants caught, all modules
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 20 of 20
+     - 20 of 20
+   * - Lines covered
+     - 620 of 620
+     - 635 of 635
+   * - Branches covered
+     - 184 of 186
+     - 196 of 198
+
+The 1.1 draw left one survivor: ``u_csr.commit_request`` stuck at 1 in
+``commit_request & loader_done``, in the logic of ``s_axil_bresp``. With it, a
+grid write's completion raises a write response even when no commit is
+waiting. That can only happen after a control reset has dropped a pending
+commit, and in this RTL the loader's completion and the control reset both
+reach the control registers 7 ``clk`` cycles after the committing handshake and
+after the reset's fall. The reset holds the response low at that edge, so no
+stimulus that the specification defines shows the mutant. The testbench now
+fails on any write response with no write waiting for it, in and after a
+control reset's release window, and the ``control_reset`` run gained a commit
+with a 6-cycle control reset pulse right after its handshake. The new check was
+seen to fail on a copy of the RTL whose grid write completes 8 cycles later,
+with the mutant in (``s_axil_bvalid high with no write waiting for a
+response``), and the mutant still survives on the real RTL. The two uncovered
+branches are the counter saturations of 1.0.
+
+The same work found two gaps in the interface document, now written into the
+patched one: a control reset pulse shorter than the reset's 12-cycle delay can
+let a write be accepted just before the reset arrives and then lose its
+response, and two resets less than 12 cycles apart can act as both resets
+inside the block. The document now asks for pulses of at least 12 cycles and
+12 cycles between two resets that are to act alone. The 1.0 interface document
+lacks these two sentences.
+
+The patched bench also ran against the 1.0 RTL, where all 24 runs (Verilator
+and the simulator) failed, on ``STATUS.REVISION``, the ``CLIP`` responses and
+data and the unclipped pixels. Seven faults planted by hand in a copy of the
+patched RTL (a compare bit, the sampling condition, the reset values, a strobe,
+the sampling edge and the disabled-frame rule) were each caught by at least one
+run.
