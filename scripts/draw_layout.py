@@ -2,6 +2,7 @@
 # Layout picture
 
 import argparse
+import fnmatch
 import re
 import struct
 import sys
@@ -22,6 +23,7 @@ MACRO_PINS = (0.96, 0.66, 0.2)
 BANDS = (0.78, 0.16, 0.3)
 PINS = (0.88, 0.42, 0.05)
 OUTLINE = (0.2, 0.2, 0.2)
+MARKED = (0.05, 0.35, 0.85)
 
 
 class DrawError(Exception):
@@ -74,7 +76,7 @@ def flip_side(side, orientation):
 
 def read_def(path, masters):
     """Outline, rows, cells, macros, pins, M7 blockages and signal wire segments, in microns."""
-    design = {"rows": [], "cells": [], "macros": [], "pins": [], "bands": [], "segments": []}
+    design = {"rows": [], "cells": [], "names": [], "macros": [], "pins": [], "bands": [], "segments": []}
     units = None
     section = None
     statement = []
@@ -130,6 +132,7 @@ def take_statement(design, section, words, masters, units):
             design["macros"].append((box, flip_side(side, orientation)))
         elif not PHYSICAL.match(master):
             design["cells"].append(box)
+            design["names"].append(name.replace("\\", ""))
     elif section == "PINS":
         if "SPECIAL" in words or "LAYER" not in words:
             return
@@ -286,6 +289,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=840, help="picture width in pixels")
     parser.add_argument("--bands", type=int, default=8, help="M7 blockages that the DEF must hold")
+    parser.add_argument("--mark", action="append", default=[],
+                        help="cell name pattern (shell style) whose cells are drawn in a colour of their own")
     args = parser.parse_args()
 
     try:
@@ -298,6 +303,10 @@ def main():
             raise DrawError(f"{len(design['bands'])} M7 blockages in the DEF, expected {args.bands}")
         if not design["macros"] or not design["cells"] or not design["segments"]:
             raise DrawError("the DEF has no macros, cells or routed wires")
+        marked = [box for name, box in zip(design["names"], design["cells"])
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.mark)]
+        if args.mark and not marked:
+            raise DrawError(f"no cell matches {', '.join(args.mark)}")
     except (DrawError, OSError, ValueError, IndexError) as error:
         print(f"draw_layout: FAIL {error}")
         return 1
@@ -339,6 +348,11 @@ def main():
     band_mask = canvas.mask(design["bands"])
     canvas.paint(band_mask, BANDS, alpha=0.12)
     canvas.paint(band_mask & hatch(canvas, 5, 1), BANDS, alpha=0.6)
+
+    # Marked cells, grown so that a single cell shows at the picture's size
+    if marked:
+        canvas.paint(canvas.mask(marked, grow=1.0), MARKED)
+        print(f"draw_layout: {len(marked)} cells marked")
 
     # Outline and pins, the pins drawn across the die edge so that they show
     canvas.frame(die, OUTLINE, 1)
