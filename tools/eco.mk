@@ -105,13 +105,16 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_LIST)
 	BUILD=$(BUILD) python3 tools/eqcheck/run_eqcheck.py $(ECO_NETLIST) --name eco_final --rtl-list $(ECO_LIST) \
 	  --budget $(EQCHECK_BUDGET_S)
 
-# Draw the ECO's routed layout
-$(ECO_LAYOUT)/ccm_routed.png: scripts/draw_layout.py $(ECO_FINAL_DEF)
+# Draw the ECO's routed layout with the ECO's cells marked
+$(ECO_LAYOUT)/ccm_eco.png: scripts/draw_layout.py $(ECO_FINAL_DEF)
 	$(PYTHON) scripts/draw_layout.py --def $(ECO_FINAL_DEF) $(addprefix --lef ,$(GDS_LEFS)) --bands 8 --width 840 \
+	  --mark 'eco_clip_*' --mark 'u_csr.clip_level*' --mark 'u_matrix.white_level*' \
 	  --out $@ > $(ECO_LAYOUT)/logs/route_picture.log 2>&1 || { tail -n 20 $(ECO_LAYOUT)/logs/route_picture.log; exit 1; }
 	@cat $(ECO_LAYOUT)/logs/route_picture.log
+	@size=$$(stat -c %s $@); echo "picture $@: $$size bytes"; \
+	  test $$size -le 307200 || { echo "picture over 300 kB"; exit 1; }
 
-eco-picture: $(ECO_LAYOUT)/ccm_routed.png
+eco-picture: $(ECO_LAYOUT)/ccm_eco.png
 
 # Run the project's own target scripts on the ECO
 # Each writes its own PASS or FAIL; the step fails when any of them does.
