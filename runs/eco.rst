@@ -54,6 +54,14 @@ register, while the result register's scan outputs stay on their nets.
      - 381
      - at most 400
 
+.. image:: ../doc/img/ccm_eco.png
+   :width: 560
+   :alt: Routed release 1.1 layout with the ECO's 240 cells in blue: one group beside the control registers in the south-west, one beside the matrix result and the output queue in the south, and the hold buffers near the scan hops
+
+The picture (``make eco-picture``) marks the ECO's cells. The CSR group lies
+beside the control registers, the clip and the white level beside the matrix
+result and the output queue.
+
 Every removed cell is listed with the new cell that took its sites in
 ``build/eco/layout/reports/eco_changes.txt``. The 171 decaps are 1,141 of the
 190,032 decap sites of 1.0 (0.6%), and the decap capacitance, which is
