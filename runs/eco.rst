@@ -151,6 +151,35 @@ The worst ends of every mode and corner are the 1.0 ends, with the 1.0 figures:
      - +10.1 ps (+10.1)
      - +23.9 ps
 
+The worst hold end at FF is the 1.0 scan hop in bank 6, which the ECO left
+alone, and the worst hold through a new cell is the 1.0 scan hop that took a
+repair buffer on the re-loaded ``clk`` leaf (``func`` at FF, final timing and
+``make eco-paths``):
+
+.. code-block:: text
+
+   Startpoint: g_bank[6].u_bank.read_word[32]$_DFF_P_
+   Endpoint: g_bank[6].u_bank.read_word[30]$_DFF_P_
+                         157.1  157.1   clock network delay (propagated)
+        2    1.3   14.3   30.4  187.5 v g_bank[6].u_bank.read_word[32]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+                               187.6   data arrival time
+                         184.3  184.3   clock network delay (propagated)
+                         -21.8  170.5   clock reconvergence pessimism
+                           7.0  177.4   library hold time
+                                 10.1   slack (MET)
+
+   Startpoint: g_lane[3].u_lane.pixel_valid[6]$_SDFF_PP0_
+   Endpoint: g_lane[3].u_lane.pixel_valid[5]$_SDFF_PP0_
+                         146.6  146.6   clock network delay (propagated)
+        2    1.3   14.0   30.3  176.9 v g_lane[3].u_lane.pixel_valid[6]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.6    4.8   11.9  188.8 v hold7320/Y (BUFx2_ASAP7_75t_L)
+        1    0.7    4.7    9.7  198.5 v eco_clip_repair_4/Y (BUFx2_ASAP7_75t_L)
+                               198.6   data arrival time
+                         179.4  179.4   clock network delay (propagated)
+                         -20.1  167.3   clock reconvergence pessimism
+                           7.4  174.7   library hold time
+                                 23.9   slack (MET)
+
 Checks
 ------
 
