@@ -14,3 +14,5 @@ closure-1,2026-12-21 14:22,make final views gds; signoff run signoff/ccm.toml -D
 signoff-2,2026-12-21 15:46,make signoff SIGNOFF_ARGS=--record (clean clone of 9248e8a),frozen RTL; release 1.0,9,GDS and full sign-off,42640,7713,33.8,0.0,10.1,0,0 outside stock classes,signoff.rst
 release-1,2026-12-21 16:01,signoff run signoff/ccm.toml --release -j 3 (same clone),frozen RTL; release 1.0,9,release sign-off,42640,7713,33.8,0.0,10.1,0,0 outside stock classes,signoff.rst
 eco-1,2026-12-21 19:50,make eco-final eco-views eco-paths eco-equivalence eco-checks; signoff run signoff/ccm_eco.toml -D build=build -j 4,patched RTL (white clip); ECO on the 1.0 database,9,ECO to GDS and full sign-off (record not yet written),42473,7746,33.8,0.0,10.1,0,0 outside stock classes,eco.rst
+signoff-3,2026-12-21 21:05,make signoff SIGNOFF_ARGS=--record (clean clone of 0912bfc),frozen RTL (release 1.0) and patched RTL with the ECO (release 1.1),9,GDS and full sign-off of ccm and ccm-eco,42640 / 42473,7713 / 7746,33.8 / 33.8,0.0,10.1 / 10.1,0,0 outside stock classes,signoff.rst
+release-2,2026-12-21 21:26,signoff run signoff/ccm_eco.toml --release -j 4 (same clone),patched RTL with the ECO (release 1.1),9,release sign-off,42473,7746,33.8,0.0,10.1,0,0 outside stock classes,signoff.rst

@@ -17,3 +17,21 @@ ccm,setup_slack_ns,0.033845
 ccm,synth_cells,42640
 ccm,timed_endpoints,42988
 ccm,wire_length_um,347222
+ccm-eco,bench_cycles,9311
+ccm-eco,bench_latency_cycles,17
+ccm-eco,bench_rate_pct,100
+ccm-eco,bench_stream_begin_ns,5174.5
+ccm-eco,bench_stream_end_ns,9269.5
+ccm-eco,cell_area_um2,7746
+ccm-eco,core_area_um2,34113
+ccm-eco,die_area_um2,35753
+ccm-eco,excepted_endpoints,8
+ccm-eco,exceptions,5
+ccm-eco,hold_slack_ns,0.010138
+ccm-eco,max_delays_ns,1
+ccm-eco,period_ns,1
+ccm-eco,power_mw,58.4098
+ccm-eco,setup_slack_ns,0.033843
+ccm-eco,synth_cells,42473
+ccm-eco,timed_endpoints,43086
+ccm-eco,wire_length_um,352590

@@ -1,6 +1,91 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 0912bfc. In a fresh clone of it, with an empty build
+folder, ``make signoff SIGNOFF_ARGS=--record`` built release 1.0 from
+synthesis to GDS and its views, signed it off, ran the project's own target
+scripts on it, and then did the same for the ECO: the patched copy, its
+synthesis, the ECO's stages on the 1.0 database, the final timing, GDS and
+views, the sign-off command and the own scripts (65 minutes in all, each
+sign-off with four jobs). Its verdicts:
+
+- ``SIGNOFF PASS ccm: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record``. The recorded 1.0 figures equal those already committed in
+  ``runs/signoff.csv``, so its rows did not change.
+- ``SIGNOFF PASS ccm-eco: 30 passed; not applicable: antenna, levels, faults,
+  record``. Its 18 figures were written to ``runs/signoff.csv`` for the first
+  time and are committed with this record.
+
+The own scripts passed on both: the floorplan, scan chain and M7 band checks,
+the cell count and SLVT share, the register fanout, the four-state reset run
+on each RTL and each final netlist, the scan shift through every chain of each
+final netlist, and the static drop (with the clock report on 1.0). In the
+same clone, ``make eco-equivalence`` proved the ECO's final netlist equal to
+the patched RTL (the sign-off's own ``equiv`` had compared it with the patched
+RTL's synthesis), and ``make handoff`` and ``make eco-handoff`` built both
+hand-off sets. The 1.1 set passed its abstract check and its comparison with the 1.0
+abstract, and its list names the commit, with ``runs/signoff.csv`` as the only
+local change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``ccm``)
+     - Release 1.1 (``ccm-eco``)
+   * - setup slack, worst of both modes at SS, TT and FF
+     - +33.8 ps
+     - +33.8 ps
+   * - hold slack, worst of both modes and corners
+     - +10.1 ps
+     - +10.1 ps
+   * - static IR drop
+     - VDD 0.47%, VSS 0.53%
+     - VDD 0.47%, VSS 0.53%
+   * - power on the workload (SRAMs at 3 mW each, an estimate)
+     - 58.36 mW
+     - 58.41 mW
+   * - standard-cell area after routing
+     - 7,712.7 um2
+     - 7,746.0 um2
+   * - wire length
+     - 347,222 um
+     - 352,590 um
+   * - timed endpoints
+     - 42,988
+     - 43,086
+   * - synthesized cells
+     - 42,640
+     - 42,473 (the patched RTL)
+   * - ECO figures (``frozen``, ``goals``)
+     -
+     - 240 cells added, 1 removed, 0 moved, 0 resized, 381 nets rerouted
+   * - mutants, coverage
+     - 29 of 30 and 20 of 20; 100% lines, 98.9% branches
+     - 29 of 30 and 20 of 20; 100% lines, 99.0% branches
+
+From the report of the ECO's run::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 156 s
+            note: placement: frozen.except allows 1 changes
+            note: clock_tree: frozen.except allows 24 changes
+    PASS  equiv        6 of 6 items passed, 335 s
+    PASS  slack        36 of 36 items passed, 455 s
+    PASS  ir           2 of 2 items passed, 901 s
+    PASS  goals        11 of 11 items passed, 0 s
+    SIGNOFF PASS ccm-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``signoff run signoff/ccm_eco.toml --release -j 4`` on the same build, after
+``make signoff`` had written the ECO's figures, gave ``SIGNOFF PASS ccm-eco:
+31 passed; not applicable: antenna, levels, faults``, with the record check
+comparing every main figure with ``runs/signoff.csv`` (about 22 minutes). The
+release run of 1.0 is the one below, since ``ccm`` and its build did not change.
+
 Release 1.0
 -----------
 
