@@ -27,19 +27,22 @@ def main():
     if not args.patch:
         fail("no patch given")
 
+    # Build the copy in a scratch folder beside it, so that the copy itself changes only where content does
+    scratch = dest.with_name(dest.name + ".new")
+    if scratch.exists():
+        shutil.rmtree(scratch)
+    scratch.mkdir(parents=True)
+
     # Copy the frozen sources
-    if dest.exists():
-        shutil.rmtree(dest)
-    dest.mkdir(parents=True)
     for name in COPIED:
         source = ROOT / name
         if source.is_dir():
-            shutil.copytree(source, dest / name, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
+            shutil.copytree(source, scratch / name, ignore=shutil.ignore_patterns("__pycache__", "*.pyc"))
         elif source.is_file():
-            shutil.copy2(source, dest / name)
+            shutil.copy2(source, scratch / name)
         else:
             fail(f"{source} not found")
-    print(f"eco source: copied {', '.join(COPIED)} to {dest}", flush=True)
+    print(f"eco source: copied {', '.join(COPIED)} to {scratch}", flush=True)
 
     # Apply each patch, and stop on any hunk that does not apply cleanly
     for patch in args.patch:
@@ -47,14 +50,14 @@ def main():
         if not path.is_file():
             fail(f"patch {patch} not found")
         result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-F", "0",
-                                 "-d", str(dest), "-i", str(path)], capture_output=True, text=True)
+                                 "-d", str(scratch), "-i", str(path)], capture_output=True, text=True)
         print(result.stdout, end="", flush=True)
-        if result.returncode != 0 or "offset" in result.stdout or list(dest.rglob("*.rej")):
+        if result.returncode != 0 or "offset" in result.stdout or list(scratch.rglob("*.rej")):
             fail(f"{patch} does not apply exactly to the frozen sources:\n{result.stderr}")
         print(f"eco source: applied {patch}", flush=True)
 
     # Write the case files of the patched model and generator
-    result = subprocess.run([sys.executable, str(dest / "tests" / "gen_cases.py"), "--out", str(dest / "tests" / "cases")],
+    result = subprocess.run([sys.executable, str(scratch / "tests" / "gen_cases.py"), "--out", str(scratch / "tests" / "cases")],
                             capture_output=True, text=True)
     print(result.stdout, end="", flush=True)
     if result.returncode != 0:
@@ -64,7 +67,7 @@ def main():
     # The sign-off command reads every path from the repository's root, so each one gets the copy's folder in
     # front, and the bench reads its case files from the copy through a define.
     prefix = os.path.relpath(dest, ROOT)
-    design_file = dest / "design.json"
+    design_file = scratch / "design.json"
     design = json.loads(design_file.read_text())
     design["files"] = [f"{prefix}/{name}" for name in design["files"]]
     bench = design["bench"]
@@ -76,10 +79,36 @@ def main():
     design_file.write_text(json.dumps(design, indent=2) + "\n")
 
     # List the RTL from the repository's root, for synthesis and the equivalence check
-    listing = (dest / "rtl" / "ccm.f").read_text().splitlines()
+    listing = (scratch / "rtl" / "ccm.f").read_text().splitlines()
     names = [line.strip() for line in listing if line.strip() and not line.strip().startswith(("#", "//"))]
-    (dest / "rtl" / "ccm_root.f").write_text("".join(f"{prefix}/{name}\n" for name in names))
-    print(f"eco source: wrote {design_file} and {dest / 'rtl' / 'ccm_root.f'} ({len(names)} files)", flush=True)
+    (scratch / "rtl" / "ccm_root.f").write_text("".join(f"{prefix}/{name}\n" for name in names))
+    print(f"eco source: wrote design.json and rtl/ccm_root.f ({len(names)} files)", flush=True)
+
+    # Write into the copy only the files whose content changed, and remove those that went
+    # An unchanged file keeps its date, so that a document edit does not start synthesis and layout again.
+    written = 0
+    for path in sorted(scratch.rglob("*")):
+        if path.is_dir() or "__pycache__" in path.parts:
+            continue
+        target = dest / path.relative_to(scratch)
+        if target.is_file() and target.read_bytes() == path.read_bytes():
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copyfile(path, target)
+        written += 1
+    removed = 0
+    if dest.exists():
+        for path in sorted(dest.rglob("*"), reverse=True):
+            if "__pycache__" in path.parts:
+                continue
+            if not (scratch / path.relative_to(dest)).exists():
+                if path.is_dir():
+                    shutil.rmtree(path)
+                else:
+                    path.unlink()
+                removed += 1
+    shutil.rmtree(scratch)
+    print(f"eco source: {written} files written and {removed} removed in {dest}", flush=True)
 
 
 if __name__ == "__main__":
