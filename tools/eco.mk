@@ -6,6 +6,7 @@ ECO_LAYOUT := $(ECO_DIR)/layout
 ECO_PATCHES := eco/spec.patch eco/rtl.patch eco/model.patch eco/tests.patch
 ECO_SOURCES := design.json $(wildcard rtl/* model/*.py doc/*.rst tests/*.py tests/*/*.sv tests/*/*.v tests/*/*.py)
 ECO_LIST := $(ECO_SRC)/rtl/ccm_root.f
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(shell cat rtl/ccm.f 2>/dev/null))
 ECO_SYNTH := $(ECO_DIR)/synth/ccm.v
 ECO_FINAL_DEF := $(ECO_LAYOUT)/ccm_final.def
 ECO_NETLIST := $(ECO_LAYOUT)/ccm_final.v
@@ -37,12 +38,13 @@ define eco_open_stage
 endef
 
 # Copy the frozen sources and apply the patches, then synthesize the patched RTL with the 1.0 script
-$(ECO_LIST): scripts/eco_source.py $(ECO_PATCHES) $(ECO_SOURCES)
+# The copy is written only where content changed, so synthesis follows the copied RTL, not the patches' dates.
+$(ECO_LIST) $(ECO_RTL) &: scripts/eco_source.py $(ECO_PATCHES) $(ECO_SOURCES)
 	$(PYTHON) scripts/eco_source.py --dest $(ECO_SRC) $(addprefix --patch ,$(ECO_PATCHES))
 
 eco-source: $(ECO_LIST)
 
-$(ECO_SYNTH): tools/synth.tcl $(ECO_LIST) $(SYNTH_CONSTRAINTS) scripts/count_cells.py
+$(ECO_SYNTH): tools/synth.tcl $(ECO_LIST) $(ECO_RTL) $(SYNTH_CONSTRAINTS) scripts/count_cells.py
 	@mkdir -p $(ECO_DIR)/synth
 	BUILD=$(ECO_DIR) gatesyn --run-record $(ECO_DIR)/synth/synth.run.json tools/synth.tcl $(ECO_LIST) \
 	  > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; rm -f $@; exit 1; }

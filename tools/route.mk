@@ -13,6 +13,7 @@ VIEW_DIR := $(ROUTE_DIR)/views
 FINAL_DEF := $(ROUTE_DIR)/ccm_final.def
 FINAL_GDS := $(ROUTE_DIR)/ccm.gds
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
+SIGNOFF_CONFIG ?= signoff/ccm.toml
 ROUTE_COMMON := flow/settings.tcl flow/common.tcl
 ROUTE_ENV := BUILD=$(BUILD) LAYOUT_DIR=$(ROUTE_DIR) ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_FROM=$(ROUTE_FROM)
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -142,7 +143,7 @@ own-checks: $(FINAL_DEF) $(ROUTE_DIR)/ccm_final.v
 
 # Build everything to GDS, run the whole sign-off on this build folder, then the project's own scripts
 signoff-ccm: gds views final route-checks
-	signoff run signoff/ccm.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) \
 	  > $(BUILD)/signoff-full.log 2>&1; \
 	  status=$$?; tail -n 60 $(BUILD)/signoff-full.log; \
 	  $(PYTHON) scripts/check_ir.py $(SIGNOFF_OUT); ir=$$?; \

@@ -3,7 +3,9 @@
 BUILD ?= build
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/ccm.v
-SYNTH_SOURCES := $(shell cat rtl/ccm.f 2>/dev/null)
+# A derivative's patched copy gives its own file list, named from the repository's root
+SYNTH_LIST ?=
+SYNTH_SOURCES := $(shell cat $(if $(SYNTH_LIST),$(SYNTH_LIST),rtl/ccm.f) 2>/dev/null)
 SYNTH_CONSTRAINTS := $(wildcard constraints/*.sdc)
 EQCHECK_BUDGET_S ?= 1800
 # Empty keeps the RTL default of LANES; a trial names another in a BUILD of its own
@@ -14,9 +16,9 @@ SYNTH_LANES ?=
 synth: $(SYNTH_NETLIST)
 
 # Synthesize, then hold the netlist to the SLVT limit
-$(SYNTH_NETLIST): tools/synth.tcl rtl/ccm.f $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) scripts/count_cells.py
+$(SYNTH_NETLIST): tools/synth.tcl $(if $(SYNTH_LIST),$(SYNTH_LIST),rtl/ccm.f) $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) scripts/count_cells.py
 	@mkdir -p $(SYNTH_DIR)
-	BUILD=$(BUILD) SYNTH_LANES=$(SYNTH_LANES) gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	BUILD=$(BUILD) SYNTH_LANES=$(SYNTH_LANES) gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-9]\])' $(SYNTH_DIR)/synth.log || true
 	@! grep -q '\[SDC-' $(SYNTH_DIR)/synth.log || { echo "constraints not read cleanly"; rm -f $@; exit 1; }
