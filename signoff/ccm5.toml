@@ -1,0 +1,67 @@
+# Borbalo-CCM five-lane derivative ccm5 sign-off configuration
+include = "signoff/ccm5.limits.toml"
+name = "ccm5"
+design = "$build/src/design.json"
+
+[vars]
+build = "build/ccm5"
+
+# The five-lane copy's synthesis and final layout; another build folder is given with -D build=FOLDER
+[files]
+synth = "$build/synth/ccm.v"
+def = "$build/layout/ccm_final.def"
+gds = "$build/layout/ccm.gds"
+
+# Own model: the kit's ORs a write into the old word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+# Committed abstract and timing models of the cell ccm5, written by make ccm5-views
+[[rebuilt]]
+committed = "views/ccm5/ccm5.lef"
+built = "$build/layout/views/ccm5.lef"
+
+[[rebuilt]]
+committed = "views/ccm5/ccm5_ss.lib"
+built = "$build/layout/views/ccm5_ss.lib"
+
+[[rebuilt]]
+committed = "views/ccm5/ccm5_ff.lib"
+built = "$build/layout/views/ccm5_ff.lib"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ccm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccm_shift.sdc"]
+
+# Reset inputs
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs, each taken by a two-register synchronizer on clk"
+
+# Scan is added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+[power]
+workload = "test=workload"
+
+# Inputs that the register map does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "the two lowest address bits are ignored, and no register has a field in write data bits 15 to 12 or 31 to 28"
+
+# Hold margin kept for chip-level timing, as for ccm: at least 6 ps of the flow's 10 ps at SS and FF in both modes
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
