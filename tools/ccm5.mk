@@ -25,7 +25,7 @@ CCM5_VIEW_ENV := BUILD=$(CCM5_BUILD) LAYOUT_DIR=$(CCM5_LAYOUT) ROUTE_THREADS=$(R
 CCM5_MAKE := $(MAKE) --no-print-directory BUILD=$(CCM5_BUILD) SYNTH_LIST=$(CCM5_LIST) CHECKS_LIST=$(CCM5_LIST) \
   SIGNOFF_CONFIG=signoff/ccm5.toml
 
-.PHONY: ccm5-source ccm5-synth ccm5-layout ccm5-cts ccm5-final ccm5-gds ccm5-views ccm5-checks ccm5-ci ccm5-signoff \
+.PHONY: ccm5-source ccm5-synth ccm5-layout ccm5-cts ccm5-final ccm5-gds ccm5-views ccm5-checks ccm5-ci ccm5-signoff ccm5-fanout \
   ccm5-equivalence ccm5-handoff ccm5-abstract-check ccm5-views-update ccm5-port-timing ccm5-picture
 
 # Copy the frozen sources and apply the 1.1 patches and the derivative's own
@@ -117,16 +117,27 @@ ccm5-port-timing:
 	$(PYTHON) scripts/port_timing.py --slow views/ccm5/ccm5_ss.lib --fast views/ccm5/ccm5_ff.lib --rtl rtl/ccm.sv \
 	  --config signoff/ccm5.toml --sdc constraints/ccm_func.sdc --target ccm5-port-timing --out doc/port_timing_ccm5.rst
 
+# Count every register's loads in the final layout, with the script that judges the ECO's
+ccm5-fanout: ccm5-final
+	BUILD=$(CCM5_BUILD) LAYOUT_DIR=$(CCM5_LAYOUT) $(LAYPNR) -no_splash -threads $(ROUTE_THREADS) -exit eco/fanout.tcl \
+	  > $(CCM5_LAYOUT)/logs/fanout.log 2>&1; \
+	  status=$$?; grep "^register fanout" $(CCM5_LAYOUT)/logs/fanout.log || status=1; exit $$status
+
 # Run the project's own target scripts on the derivative
 # Each writes its own PASS or FAIL; the step fails when any of them does.
 ccm5-checks: ccm5-final
 	status=0; \
 	$(CCM5_MAKE) own-checks || status=1; \
-	BUILD=$(CCM5_BUILD) LAYOUT_DIR=$(CCM5_LAYOUT) $(LAYPNR) -no_splash -threads $(ROUTE_THREADS) -exit eco/fanout.tcl \
-	  > $(CCM5_LAYOUT)/logs/fanout.log 2>&1; \
-	  fanout=$$?; grep "^register fanout" $(CCM5_LAYOUT)/logs/fanout.log || fanout=1; [ $$fanout -eq 0 ] || status=1; \
+	$(MAKE) --no-print-directory ccm5-fanout || status=1; \
 	exit $$status
 
-# Build the derivative to GDS and views, sign it off, then run the project's own scripts on it
+# Build the derivative to GDS and views, sign it off with the project's own scripts, and count the register fanout
 ccm5-signoff: ccm5-views
-	$(CCM5_MAKE) signoff-ccm
+	status=0; \
+	$(CCM5_MAKE) signoff-ccm || status=1; \
+	$(MAKE) --no-print-directory ccm5-fanout || status=1; \
+	exit $$status
+
+# Draw the routed layout and the placed one
+ccm5-picture: ccm5-final
+	$(CCM5_MAKE) route-picture layout-picture
