@@ -38,11 +38,12 @@ early: $(LAYOUT_DIR)/7_placed.odb
 
 # Run every CI step and count the results
 ci:
-	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci synth layout equivalence early
+	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci synth layout equivalence early
 
-# Sign off release 1.0 and then the release 1.1 ECO built on it, each with the project's own scripts
+# Sign off release 1.0, the release 1.1 ECO built on it and the derivative ccm5, each with the project's own scripts
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-ccm || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory ccm5-signoff || status=1; \
 	exit $$status
