@@ -28,13 +28,14 @@ def rect_of(tokens, units):
 
 
 def read_abstract(path, units):
-    """Size, signal pin shapes and obstructions by layer of the one macro of an abstract, in database units."""
+    """Name, layout cell, size, signal pin shapes and obstructions by layer of the one macro of an abstract."""
     with open(path) as stream:
         text = re.sub(r"#[^\n]*", "", stream.read())
     macros = re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
     if len(macros) != 1:
         raise CheckError(f"{path} holds {len(macros)} macros, expected one")
     name, body = macros[0]
+    foreign = re.search(r"^\s*FOREIGN\s+(\S+)", body, re.M)
     size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
     if not size:
         raise CheckError(f"macro {name} has no SIZE")
@@ -57,7 +58,7 @@ def read_abstract(path, units):
     obstructions = {}
     for layer, rect in shapes(sections[0], "OBS", units):
         obstructions.setdefault(layer, []).append(rect)
-    return name, outline, pins, obstructions
+    return name, foreign.group(1) if foreign else None, outline, pins, obstructions
 
 
 def shapes(body, owner, units):
@@ -216,6 +217,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the outline and the bands")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the spacing around the pins")
     parser.add_argument("--bands", type=int, required=True, help="number of reserved bands expected")
+    parser.add_argument("--cell", default="ccm", help="cell name that the macro and its layout cell must have")
     args = parser.parse_args()
 
     try:
@@ -226,7 +228,7 @@ def main():
         for band in bands:
             print(f"check_abstract: band x {band[0] / units:.3f} to {band[2] / units:.3f} um")
         print(f"check_abstract: reading {args.lef}")
-        name, outline, pins, obstructions = read_abstract(args.lef, units)
+        name, foreign, outline, pins, obstructions = read_abstract(args.lef, units)
         if outline != die:
             raise CheckError(f"macro {name} is {outline[2] / units} x {outline[3] / units} um, the DEF's die "
                              f"{die[0] / units} {die[1] / units} {die[2] / units} {die[3] / units}")
@@ -238,6 +240,13 @@ def main():
     except (CheckError, OSError, ValueError, IndexError) as error:
         print(f"check_abstract: FAIL the check could not run: {error}")
         return 1
+
+    # Hold the macro and the layout cell that it names to the hand-off cell
+    if name != args.cell or foreign != args.cell:
+        print(f"check_abstract: FAIL the abstract names the macro {name} with the layout cell {foreign}, "
+              f"expected {args.cell}")
+        return 1
+    print(f"check_abstract: macro {name} and its layout cell {foreign} name the cell {args.cell}")
 
     # Openings that a pin may have on its own layer: its shape, grown by the wide spacing and kept in the outline
     openings = {}

@@ -7,25 +7,36 @@ import os
 import subprocess
 import sys
 
+TOP_MODULE = "ccm"
+
+# Content of each file, by the end of its name after the cell name
 CONTENTS = {
-    "ccm.gds": "layout of the block, with the cells as instances and the SRAM macros as outlines",
-    "ccm.lef": "abstract: outline, signal pins, obstructions and the M8 supply pins, with the reserved M7 bands free",
-    "ccm_ss.lib": "timing model at SS (0.63 V, 100 C), functional mode",
-    "ccm_ff.lib": "timing model at FF, functional mode",
-    "ccm.v": "final netlist with scan chains, without tap and filler cells",
-    "ccm_ss.spef": "parasitics extracted from the routed layout with the kit's one set of extraction rules, "
-                   "for timing at the slow corner",
-    "ccm_ff.spef": "the same extraction as ccm_ss.spef, for timing at the fast corner",
-    "ccm_func.sdc": "constraints of the functional mode, as read after routing, with every value resolved",
-    "ccm_shift.sdc": "constraints of the scan shift mode, as read after routing, with every value resolved",
+    ".gds": "layout of the block, with the cells as instances and the SRAM macros as outlines",
+    ".lef": "abstract: outline, signal pins, obstructions and the M8 supply pins, with the reserved M7 bands free",
+    "_ss.lib": "timing model at SS (0.63 V, 100 C), functional mode",
+    "_ff.lib": "timing model at FF, functional mode",
+    ".v": "final netlist with scan chains, without tap and filler cells",
+    "_ss.spef": "parasitics extracted from the routed layout with the kit's one set of extraction rules, "
+                "for timing at the slow corner",
+    "_ff.spef": "the same extraction as {cell}_ss.spef, for timing at the fast corner",
+    "_func.sdc": "constraints of the functional mode, as read after routing, with every value resolved",
+    "_shift.sdc": "constraints of the scan shift mode, as read after routing, with every value resolved",
 }
 
-# Files whose content differs in a release from the first
-RELEASE_CONTENTS = {
-    "1.1": {
-        "ccm.lef": "abstract: outline, signal pins and M8 supply pins as in release 1.0, with M1 to M6 obstructed over "
-                   "the whole block except the openings at the signal pins, and M7 outside the reserved bands",
-    },
+# Cell, title and the files whose content differs from release 1.0, of each release and derivative
+RELEASES = {
+    "1.0": ("ccm", "release 1.0", {}),
+    "1.1": ("ccm", "release 1.1", {
+        ".lef": "abstract: outline, signal pins and M8 supply pins as in release 1.0, with M1 to M6 obstructed over "
+                "the whole block except the openings at the signal pins, and M7 outside the reserved bands",
+    }),
+    "ccm5": ("ccm5", "derivative ccm5", {
+        ".gds": "layout of the block under the top cell ccm5, with the cells as instances and the SRAM macros as "
+                "outlines",
+        ".lef": "abstract: outline, signal pins and M8 supply pins, with M1 to M6 obstructed over the whole block "
+                "except the openings at the signal pins, and M7 outside the reserved bands",
+        ".v": "final netlist with scan chains, without tap and filler cells, with the top module named ccm5",
+    }),
 }
 
 
@@ -54,12 +65,13 @@ def main():
     parser.add_argument("--command", required=True, help="make command that built the folder")
     parser.add_argument("--build", required=True, help="build folder")
     parser.add_argument("--root", default=".", help="source checkout")
-    parser.add_argument("--release", default="1.0", choices=["1.0"] + sorted(RELEASE_CONTENTS),
-                        help="release that the folder holds")
+    parser.add_argument("--release", default="1.0", choices=sorted(RELEASES),
+                        help="release or derivative that the folder holds")
     args = parser.parse_args()
 
-    print(f"handoff_manifest: listing {args.folder} as release {args.release}")
-    contents = dict(CONTENTS, **RELEASE_CONTENTS.get(args.release, {}))
+    cell, release_title, changes = RELEASES[args.release]
+    print(f"handoff_manifest: listing {args.folder} as {release_title}, cell {cell}")
+    contents = {cell + ending: text.format(cell=cell) for ending, text in dict(CONTENTS, **changes).items()}
     missing = []
     rows = []
     for name, content in contents.items():
@@ -86,7 +98,11 @@ def main():
     else:
         source = f"They come from commit ``{commit}`` in a clean tree."
 
-    title = f"Borbalo-CCM release {args.release} hand-off"
+    if cell != TOP_MODULE:
+        source += (f" Every file names the cell ``{cell}``, while the signed-off layout and netlist keep the top "
+                   f"module ``{TOP_MODULE}``.")
+
+    title = f"Borbalo-CCM {release_title} hand-off"
     lines = [
         title,
         "=" * len(title),

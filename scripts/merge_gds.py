@@ -20,6 +20,17 @@ def cell_names(path):
     return {cell.name for cell in layout.each_cell()}
 
 
+def def_design(path):
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words[:1] == ["DESIGN"] and len(words) >= 2:
+                return words[1]
+            if words[:1] == ["COMPONENTS"]:
+                break
+    fail(f"{path} has no DESIGN line")
+
+
 def def_components(path):
     count = None
     masters = {}
@@ -56,7 +67,8 @@ def main():
     parser.add_argument("--gds", action="append", required=True, help="cell and macro layouts")
     parser.add_argument("--abstract", default="",
                         help="regular expression of macros without a layout, which keep their LEF outline")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True,
+                        help="top cell of the written layout, which may be named apart from the DEF's design")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -85,9 +97,12 @@ def main():
     options.lefdef_config = config
     layout = db.Layout()
     layout.read(args.def_file, options)
-    top = layout.cell(args.top)
+    design = def_design(args.def_file)
+    top = layout.cell(design)
     if top is None:
-        fail(f"no cell {args.top} in {args.def_file}")
+        fail(f"no cell {design} in {args.def_file}")
+    if args.top != design and layout.cell(args.top) is not None:
+        fail(f"the design already holds a cell {args.top}, which the top cell cannot take as its name")
 
     # Find which cells the layout files provide
     provided = set()
@@ -133,9 +148,9 @@ def main():
         if label_index is not None:
             for shape in top.shapes(label_index).each(db.Shapes.STexts):
                 top.shapes(index).insert(shape)
-    print(f"merge_gds: {pins} pin shapes of {args.top} drawn on their metal layers")
+    print(f"merge_gds: {pins} pin shapes of {design} drawn on their metal layers")
 
-    # Keep only the design's tree, with the design as the top cell
+    # Keep only the design's tree, with the design as the top cell under the name asked for
     merged = db.Layout()
     merged.dbu = layout.dbu
     merged_top = merged.create_cell(args.top)
