@@ -92,7 +92,7 @@ $(CCM5_LAYOUT)/ccm5.gds: scripts/merge_gds.py $(CCM5_LAYOUT)/ccm_final.def
 	@grep -v "^Warning" $(CCM5_LAYOUT)/logs/merge_gds_ccm5.log
 
 # Hold the abstract to its obstructions, and the hand-off GDS to the signed-off geometry
-ccm5-abstract-check: $(CCM5_VIEW_DIR)/ccm5.lef $(CCM5_LAYOUT)/ccm5.gds
+ccm5-abstract-check: ccm5-gds $(CCM5_VIEW_DIR)/ccm5.lef $(CCM5_LAYOUT)/ccm5.gds
 	status=0; \
 	$(PYTHON) scripts/check_abstract.py --lef $(CCM5_VIEW_DIR)/ccm5.lef --def $(CCM5_LAYOUT)/ccm_final.def \
 	  --tech-lef $(TECH_LEF) --bands 8 --cell ccm5 || status=1; \
