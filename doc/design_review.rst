@@ -196,3 +196,68 @@ The reviewer also worked these cases through and found them sound: a level of
 0 and of 4095, ``ENABLE`` off, one-pixel frames back to back, the white level
 under ``rst_n`` alone, the parity of the scan chains, and the lock and frozen
 rules of the ECO's sign-off configuration.
+
+Derivative ``ccm5``
+-------------------
+
+The five-lane derivative ``ccm5`` had the same review. The reviewer read the
+statement of work, the plan with its derivative section, and the released
+specification, interface, RTL, testbench, constraints and flow settings. Every
+row was accepted, and the derivative's specification and flow carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - Channels narrowed to 10 or 12 um to suit the smaller core. The upper end
+       of each channel carries the write side of both macros (108 write-data
+       pins between 39.2 and 75.8 um up the pin edge, with the address, write
+       enable, chip enable and clock above them) and the 2 x 108 write-data
+       registers that the commit bus feeds. None of this shrinks with the lane
+       count. With 12 um channels the first global route of ``ccm`` left 2.1%
+       of the die over capacity at those ends, against 0.4% with 15 um, and a
+       10 um channel leaves a fence of 7.84 um between the halos.
+     - The channels stay 15 um wide. The four pairs stand back to back and take
+       193.76 um of the 207.456 um core width.
+     - overflow and congestion map of the ``ccm5`` global route at the first
+       layout (run record "Derivative ccm5", placement and global route);
+       ``ccm5`` sign-off ``routing``
+   * - D2
+     - low
+     - The interface says that ``CLIP`` is taken 16 cycles after ``CTRL``,
+       ``GRID`` and ``CELL``. At five lanes the white level is loaded at edge
+       *n* + 17 (a delay line of 15 registers, the products at 16 and the
+       result at 17), as the RTL, the testbench and the interface's own table
+       ("Where requests meet") have it. Firmware that times a ``CLIP`` write
+       from the sentence is one cycle off.
+     - The sentence gives 16 cycles, or 17 with ``LANES`` < 9.
+     - ``frame_change`` at five lanes, with ``CLIP`` writes timed one cycle
+       before, on, one after and two after the sampling edge; ``ccm5``
+       sign-off ``bench``
+   * - D3
+     - low
+     - Both blocks handed off as LEF ``MACRO ccm``, Liberty cell ``ccm`` and
+       GDS top cell ``ccm``, with different sizes and timing arcs. A chip
+       library or a GDS merge that holds both fails on a duplicate cell, or
+       takes the wrong one.
+     - Every view handed off for the derivative names the cell ``ccm5``. The
+       signed-off GDS keeps the top cell ``ccm``, so the hand-off GDS is shown
+       to hold the same geometry.
+     - the cell names of the hand-off set, and the geometry comparison of the
+       signed-off and hand-off GDS (``make ccm5-handoff``)
+
+The reviewer also worked these cases through and found them sound: phase 2
+joining phase 1 at edge 15, with lane 4 taking its only coefficient there and
+lanes 0 to 3 carrying coefficients 5 to 8, a grid write slot between the two
+operand loads, which leaves the read register alone, one lost input slot per
+commit, the queue of 11 entries (full rate in a cycle model, against 95.2% with
+10), the testbench's latency, queue, rate and sampling edge at five lanes, the
+loads of the phase-select and reset copies, the outline, the M7 bands, the pin
+counts per edge, and the constraint files, which serve five lanes unchanged.
