@@ -21,9 +21,50 @@ MACRO = (0.22, 0.27, 0.4)
 MACRO_EDGE = (0.6, 0.65, 0.78)
 MACRO_PINS = (0.96, 0.66, 0.2)
 BANDS = (0.78, 0.16, 0.3)
+# Over the congestion map the bands take a cool colour, which the map's reds would hide
+CONGESTION_BANDS = (0.05, 0.55, 0.7)
 PINS = (0.88, 0.42, 0.05)
 OUTLINE = (0.2, 0.2, 0.2)
 MARKED = (0.05, 0.35, 0.85)
+LEGEND_TEXT = (0.15, 0.15, 0.15)
+OTHER_CELLS = (0.72, 0.72, 0.7)
+
+# Unit colours, taken in the order that the groups are given
+# Red and dark blue are left out, since the M7 bands and the macros use them.
+GROUP_COLOURS = [
+    (0.90, 0.62, 0.0), (0.34, 0.71, 0.91), (0.0, 0.62, 0.45), (0.94, 0.89, 0.26), (0.0, 0.45, 0.70),
+    (0.80, 0.47, 0.65), (0.55, 0.34, 0.29), (0.58, 0.40, 0.74), (0.74, 0.74, 0.13), (0.2, 0.2, 0.2),
+]
+
+# Congestion in steps of 10%, the last step holding 90% and over
+CONGESTION_STEPS = [
+    (1.0, 1.0, 0.9), (1.0, 0.97, 0.74), (1.0, 0.89, 0.57), (1.0, 0.77, 0.31), (1.0, 0.6, 0.16),
+    (0.93, 0.44, 0.08), (0.8, 0.3, 0.01), (0.6, 0.2, 0.02), (0.4, 0.15, 0.02), (0.24, 0.06, 0.18),
+]
+
+# Legend font, 5 x 8 dots: one byte a row, top row first, bit 4 leftmost
+FONT = {
+    "A": "0e11111f11111100", "B": "1e11111e11111e00", "C": "0e11101010110e00", "D": "1c12111111121c00",
+    "E": "1f10101e10101f00", "F": "1f10101e10101000", "G": "0e11101711110f00", "H": "1111111f11111100",
+    "I": "0e04040404040e00", "J": "0702020202120c00", "K": "1112141814121100", "L": "1010101010101f00",
+    "M": "111b151511111100", "N": "1111191513111100", "O": "0e11111111110e00", "P": "1e11111e10101000",
+    "Q": "0e11111115120d00", "R": "1e11111e14121100", "S": "0f10100e01011e00", "T": "1f04040404040400",
+    "U": "1111111111110e00", "V": "11111111110a0400", "W": "1111111515150a00", "X": "11110a040a111100",
+    "Y": "1111110a04040400", "Z": "1f01020408101f00", "a": "00000e010f110f00", "b": "1010161911111e00",
+    "c": "00000e1010110e00", "d": "01010d1311110f00", "e": "00000e111f100e00", "f": "0609081c08080800",
+    "g": "00000f11110f010e", "h": "1010161911111100", "i": "04000c0404040e00", "j": "020006020202120c",
+    "k": "1010121418141200", "l": "0c04040404040e00", "m": "00001a1515111100", "n": "0000161911111100",
+    "o": "00000e1111110e00", "p": "00001e11111e1010", "q": "00000f11110f0101", "r": "0000161910101000",
+    "s": "00000e100e011e00", "t": "08081c0808090600", "u": "0000111111130d00", "v": "00001111110a0400",
+    "w": "0000111115150a00", "x": "0000110a040a1100", "y": "00001111110f010e", "z": "00001f0204081f00",
+    "0": "0e11131519110e00", "1": "040c040404040e00", "2": "0e11010204081f00", "3": "1f02040201110e00",
+    "4": "02060a121f020200", "5": "1f101e0101110e00", "6": "0608101e11110e00", "7": "1f01020408080800",
+    "8": "0e11110e11110e00", "9": "0e11110f01020c00", " ": "0000000000000000", ".": "00000000000c0c00",
+    ",": "000000000c040800", "-": "0000000e00000000", "%": "1819020408130300", "(": "0204080808040200",
+    ")": "0804020202040800", "/": "0001020408100000", ":": "000c0c000c0c0000", "+": "0004041f04040000",
+    "=": "00001f001f000000", "<": "0204081008040200", ">": "0804020102040800", "_": "0000000000001f00",
+    "*": "0004150e15040000", "[": "0e08080808080e00", "]": "0e02020202020e00",
+}
 
 
 class DrawError(Exception):
@@ -180,14 +221,15 @@ def take_wires(segments, words, units):
 class Canvas:
     """An RGB picture drawn at SCALE times its size, for smooth edges once reduced."""
 
-    def __init__(self, die, width, margin):
+    def __init__(self, die, width, margin, footer=0):
         self.die = die
         self.unit = width / 420
         self.margin = margin
         self.span_x = die[2] - die[0] + 2 * margin
         self.span_y = die[3] - die[1] + 2 * margin
         self.width = width * SCALE
-        self.height = int(round(self.span_y / self.span_x * width)) * SCALE
+        self.body = int(round(self.span_y / self.span_x * width))
+        self.height = (self.body + footer) * SCALE
         self.pixel = self.span_x / self.width
         self.image = np.empty((self.height, self.width, 3))
         self.image[:] = BACKGROUND
@@ -222,6 +264,18 @@ class Canvas:
         x1, y1, x2, y2 = box
         edges = [(x1, y1, x2, y1 + step), (x1, y2 - step, x2, y2), (x1, y1, x1 + step, y2), (x2 - step, y1, x2, y2)]
         self.paint(self.mask(edges), colour)
+
+    def fill(self, top, left, height, width, colour):
+        """Fill a box given in output pixels."""
+        self.image[top * SCALE:(top + height) * SCALE, left * SCALE:(left + width) * SCALE] = colour
+
+    def text(self, top, left, string, dot, colour):
+        """Write a string in the legend font, dot in output pixels."""
+        for index, char in enumerate(string):
+            for row, bits in enumerate(bytes.fromhex(FONT[char])):
+                for column in range(5):
+                    if bits & (0x10 >> column):
+                        self.fill(top + row * dot, left + (index * 6 + column) * dot, dot, dot, colour)
 
     def reduced(self):
         shape = (self.height // SCALE, SCALE, self.width // SCALE, SCALE, 3)
@@ -266,6 +320,161 @@ def hatch(canvas, spacing, thickness):
     return ((rows + columns) % period) < thickness * canvas.unit * SCALE
 
 
+def parse_groups(texts):
+    """Name and shell patterns of each --group NAME=PATTERN[,PATTERN...]."""
+    groups = []
+    for text in texts:
+        name, _, patterns = text.partition("=")
+        name = name.strip()
+        patterns = [pattern.strip() for pattern in patterns.split(",") if pattern.strip()]
+        if not name or not patterns:
+            raise DrawError(f"group '{text}' is not NAME=PATTERN[,PATTERN...]")
+        missing = sorted(set(name) - set(FONT))
+        if missing:
+            raise DrawError(f"group name '{name}' holds characters the legend cannot draw: {''.join(missing)}")
+        groups.append((name, patterns))
+    if len(groups) > len(GROUP_COLOURS):
+        raise DrawError(f"{len(groups)} groups, but only {len(GROUP_COLOURS)} colours")
+    return groups
+
+
+def group_cells(names, groups):
+    """Index of the first group that each cell name matches, or len(groups) for none."""
+    owners = []
+    for name in names:
+        owner = len(groups)
+        for index, (_, patterns) in enumerate(groups):
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+                owner = index
+                break
+        owners.append(owner)
+    return np.array(owners, dtype=int)
+
+
+def paint_groups(canvas, row_mask, cells, owners, colours):
+    """Shade the rows by cell density, each spot in the colour of the group that covers most of it."""
+    radius = int(round(1.0 / canvas.pixel))
+    best = np.zeros((canvas.height, canvas.width))
+    owner = np.zeros(best.shape, dtype=int)
+    total = np.zeros(best.shape)
+    for index in range(len(colours)):
+        boxes = [box for box, group in zip(cells, owners) if group == index]
+        density = blur(canvas.mask(boxes).astype(float), radius)
+        owner[density > best] = index
+        best = np.maximum(best, density)
+        total += density
+    alpha = np.where(row_mask, np.clip(total * 1.3, 0, 0.85), 0.0)[:, :, None]
+    canvas.image = canvas.image * (1 - alpha) + np.array(colours)[owner] * alpha
+
+
+def read_congestion(path):
+    """Gcells and their congestion in percent, from a heat map dump (x0, y0, x1, y1, value)."""
+    with open(path) as stream:
+        header = stream.readline()
+        if not header.startswith("x0,y0,x1,y1,value"):
+            raise DrawError(f"{path} is not a heat map dump")
+        rows = [line.split(",") for line in stream if line.strip()]
+    if not rows:
+        raise DrawError(f"{path} holds no gcell")
+    table = np.array(rows, dtype=float)
+    if table.shape[1] != 5:
+        raise DrawError(f"{path} has {table.shape[1]} columns, expected 5")
+    return table
+
+
+def paint_congestion(canvas, table):
+    """Colour each pixel by the congestion step of the gcell under its centre."""
+    starts_x = np.unique(table[:, 0])
+    starts_y = np.unique(table[:, 1])
+    grid = np.full((len(starts_y), len(starts_x)), np.nan)
+    grid[np.searchsorted(starts_y, table[:, 1]), np.searchsorted(starts_x, table[:, 0])] = table[:, 4]
+    centres_x = canvas.die[0] - canvas.margin + (np.arange(canvas.width) + 0.5) * canvas.pixel
+    centres_y = canvas.die[3] + canvas.margin - (np.arange(canvas.height) + 0.5) * canvas.pixel
+    columns = np.searchsorted(starts_x, centres_x, side="right") - 1
+    lines = np.searchsorted(starts_y, centres_y, side="right") - 1
+    inside_x = (columns >= 0) & (centres_x < table[:, 2].max())
+    inside_y = (lines >= 0) & (centres_y < table[:, 3].max())
+    values = grid[lines.clip(0)[:, None], columns.clip(0)[None, :]]
+    inside = inside_y[:, None] & inside_x[None, :] & ~np.isnan(values)
+    steps = np.clip(np.nan_to_num(values) // 10, 0, len(CONGESTION_STEPS) - 1).astype(int)
+    canvas.image = np.where(inside[:, :, None], np.array(CONGESTION_STEPS)[steps], canvas.image)
+
+
+def report_congestion(table, macros):
+    """Print the gcell size and the congestion outside the macros, whose own figure is their blockage."""
+    centre_x = (table[:, 0] + table[:, 2]) / 2
+    centre_y = (table[:, 1] + table[:, 3]) / 2
+    free = np.ones(len(table), dtype=bool)
+    for x1, y1, x2, y2 in macros:
+        free &= ~((centre_x > x1) & (centre_x < x2) & (centre_y > y1) & (centre_y < y2))
+    values = table[free, 4]
+    size = np.median(table[:, 2] - table[:, 0])
+    print(f"draw_layout: {len(table)} gcells of {size:.2f} um, {free.sum()} outside the macros")
+    print(f"draw_layout: congestion outside the macros: peak {values.max():.0f}%, mean {values.mean():.0f}%, "
+          f"{100 * np.mean(values >= 70):.2f}% of gcells at 70% or more, "
+          f"{100 * np.mean(values >= 90):.2f}% at 90% or more")
+
+
+def legend_items(groups, congestion):
+    """Kind, colour and label of each legend entry."""
+    items = []
+    if congestion:
+        items.append(("scale", CONGESTION_STEPS, "global route congestion"))
+    for (name, _), colour in zip(groups, GROUP_COLOURS):
+        items.append(("swatch", colour, name))
+    if groups:
+        items.append(("swatch", OTHER_CELLS, "other cells"))
+    items.append(("swatch", MACRO, "SRAM macro"))
+    items.append(("hatch", CONGESTION_BANDS if congestion else BANDS, "reserved M7 band"))
+    return items
+
+
+def item_width(item):
+    """Width of a legend entry in dots."""
+    kind, colours, label = item
+    if kind == "scale":
+        return len(label) * 6 + 6 + len("0%") * 6 + 2 + 5 * len(colours) + 3 + len("100%") * 6
+    return 7 + 3 + len(label) * 6
+
+
+def legend_layout(items, width, dot):
+    """Place the entries left to right in rows, and return their places and the legend height in output pixels."""
+    pad = 6 * dot
+    row_height = 12 * dot
+    left, top = pad, pad
+    places = []
+    for item in items:
+        span = item_width(item) * dot
+        if left > pad and left + span > width - pad:
+            left, top = pad, top + row_height
+        places.append((top, left))
+        left += span + 10 * dot
+    return places, top + row_height + pad
+
+
+def draw_legend(canvas, items, places, dot):
+    for (kind, colours, label), (top, left) in zip(items, places):
+        top += canvas.body
+        if kind == "scale":
+            canvas.text(top, left, label, dot, LEGEND_TEXT)
+            left += (len(label) * 6 + 6) * dot
+            canvas.text(top, left, "0%", dot, LEGEND_TEXT)
+            left += (len("0%") * 6 + 2) * dot
+            for colour in colours:
+                canvas.fill(top, left, 7 * dot, 5 * dot, colour)
+                left += 5 * dot
+            canvas.text(top, left + 3 * dot, "100%", dot, LEGEND_TEXT)
+            continue
+        if kind == "hatch":
+            box = (slice(top * SCALE, (top + 7 * dot) * SCALE), slice(left * SCALE, (left + 7 * dot) * SCALE))
+            lines = hatch(canvas, 5, 1)[box][:, :, None]
+            swatch = canvas.image[box] * 0.88 + np.array(colours) * 0.12
+            canvas.image[box] = np.where(lines, swatch * 0.4 + np.array(colours) * 0.6, swatch)
+        else:
+            canvas.fill(top, left, 7 * dot, 7 * dot, colours)
+        canvas.text(top, left + 10 * dot, label, dot, LEGEND_TEXT)
+
+
 def write_png(path, image):
     # Round to steps of 4, which halves the file and shows no banding at this size
     pixels = (np.round(np.clip(image, 0, 1) * 63) * 4).clip(0, 255).astype(np.uint8)
@@ -283,7 +492,7 @@ def write_png(path, image):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw a routed DEF as a picture that reads at a small size.")
+    parser = argparse.ArgumentParser(description="Draw a routed or placed DEF as a picture that reads at a small size.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
@@ -291,6 +500,13 @@ def main():
     parser.add_argument("--bands", type=int, default=8, help="M7 blockages that the DEF must hold")
     parser.add_argument("--mark", action="append", default=[],
                         help="cell name pattern (shell style) whose cells are drawn in a colour of their own")
+    parser.add_argument("--placed", action="store_true", help="draw a placed DEF, which has no routed wires yet")
+    parser.add_argument("--group", action="append", default=[],
+                        help="NAME=PATTERN[,PATTERN...]: cells whose names match a pattern (shell style) are shaded in "
+                             "the group's colour and listed in the legend under NAME; a cell takes the first group it "
+                             "matches")
+    parser.add_argument("--congestion",
+                        help="heat map dump (x0,y0,x1,y1,value in percent) drawn over the die in place of the cells")
     args = parser.parse_args()
 
     try:
@@ -301,8 +517,22 @@ def main():
               f"{len(design['bands'])} M7 blockages, {len(design['segments'])} wire pieces")
         if len(design["bands"]) != args.bands:
             raise DrawError(f"{len(design['bands'])} M7 blockages in the DEF, expected {args.bands}")
-        if not design["macros"] or not design["cells"] or not design["segments"]:
-            raise DrawError("the DEF has no macros, cells or routed wires")
+        if not design["macros"] or not design["cells"]:
+            raise DrawError("the DEF has no macros or cells")
+        if not design["segments"] and not args.placed:
+            raise DrawError("the DEF has no routed wires")
+        if args.group and args.congestion:
+            raise DrawError("--group and --congestion draw different pictures")
+        groups = parse_groups(args.group)
+        owners = group_cells(design["names"], groups)
+        counts = np.bincount(owners, minlength=len(groups) + 1)
+        for (name, patterns), count in zip(groups, counts):
+            print(f"draw_layout: group {name}: {count} cells ({', '.join(patterns)})")
+            if count == 0:
+                raise DrawError(f"group {name} matches no cell")
+        if groups:
+            print(f"draw_layout: {counts[-1]} cells in no group")
+        congestion = read_congestion(args.congestion) if args.congestion else None
         marked = [box for name, box in zip(design["names"], design["cells"])
                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.mark)]
         if args.mark and not marked:
@@ -312,7 +542,12 @@ def main():
         return 1
 
     die = design["die"]
-    canvas = Canvas(die, args.width, margin=(die[2] - die[0]) * 0.02)
+    items, places, footer = [], [], 0
+    dot = max(1, round(args.width / 420))
+    if groups or congestion is not None:
+        items = legend_items(groups, congestion is not None)
+        places, footer = legend_layout(items, args.width, dot)
+    canvas = Canvas(die, args.width, margin=(die[2] - die[0]) * 0.02, footer=footer)
     row_height = min(abs(masters[name][1]) for name in masters if masters[name][2] is None)
 
     # Core and rows
@@ -321,10 +556,16 @@ def main():
     row_mask = canvas.mask(rows)
     canvas.paint(row_mask, ROWS)
 
-    # Cell density, smoothed over about 2 um
-    cover = canvas.mask(design["cells"]).astype(float)
-    density = blur(cover, int(round(1.0 / canvas.pixel)))
-    canvas.paint(row_mask, CELLS, alpha=np.clip(density * 1.3, 0, 0.85))
+    # Congestion, or cell density smoothed over about 2 um
+    if congestion is not None:
+        paint_congestion(canvas, congestion)
+        report_congestion(congestion, [box for box, _ in design["macros"]])
+    elif groups:
+        paint_groups(canvas, row_mask, design["cells"], owners, GROUP_COLOURS[:len(groups)] + [OTHER_CELLS])
+    else:
+        cover = canvas.mask(design["cells"]).astype(float)
+        density = blur(cover, int(round(1.0 / canvas.pixel)))
+        canvas.paint(row_mask, CELLS, alpha=np.clip(density * 1.3, 0, 0.85))
     cell_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in design["cells"])
     row_area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in rows)
     print(f"draw_layout: cells cover {100 * cell_area / row_area:.0f}% of the rows")
@@ -346,8 +587,9 @@ def main():
 
     # Reserved M7 bands, hatched over the macros too since they cross the whole die
     band_mask = canvas.mask(design["bands"])
-    canvas.paint(band_mask, BANDS, alpha=0.12)
-    canvas.paint(band_mask & hatch(canvas, 5, 1), BANDS, alpha=0.6)
+    band_colour = BANDS if congestion is None else CONGESTION_BANDS
+    canvas.paint(band_mask, band_colour, alpha=0.12)
+    canvas.paint(band_mask & hatch(canvas, 5, 1), band_colour, alpha=0.6)
 
     # Marked cells, grown so that a single cell shows at the picture's size
     if marked:
@@ -372,6 +614,9 @@ def main():
             marks.append((x - half, min(edge - inward * reach, edge + inward * reach / 2),
                           x + half, max(edge - inward * reach, edge + inward * reach / 2)))
     canvas.paint(canvas.mask(marks), PINS)
+
+    # Legend under the die
+    draw_legend(canvas, items, places, dot)
 
     write_png(args.out, canvas.reduced())
     print(f"draw_layout: wrote {args.out}, {args.width} x {canvas.height // SCALE} pixels")
