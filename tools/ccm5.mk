@@ -140,4 +140,4 @@ ccm5-signoff: ccm5-views
 
 # Draw the routed layout and the placed one
 ccm5-picture: ccm5-final
-	$(CCM5_MAKE) route-picture layout-picture
+	$(CCM5_MAKE) route-picture layout-picture congestion-picture unit-picture
