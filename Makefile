@@ -18,6 +18,7 @@ include tools/route.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/eco_handoff.mk
+include tools/pictures.mk
 include tools/ccm5.mk
 
 # Check the reference model against hand-worked values
