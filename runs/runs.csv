@@ -16,3 +16,18 @@ release-1,2026-12-21 16:01,signoff run signoff/ccm.toml --release -j 3 (same clo
 eco-1,2026-12-21 19:50,make eco-final eco-views eco-paths eco-equivalence eco-checks; signoff run signoff/ccm_eco.toml -D build=build -j 4,patched RTL (white clip); ECO on the 1.0 database,9,ECO to GDS and full sign-off (record not yet written),42473,7746,33.8,0.0,10.1,0,0 outside stock classes,eco.rst
 signoff-3,2026-12-21 21:05,make signoff SIGNOFF_ARGS=--record (clean clone of 0912bfc),frozen RTL (release 1.0) and patched RTL with the ECO (release 1.1),9,GDS and full sign-off of ccm and ccm-eco,42640 / 42473,7713 / 7746,33.8 / 33.8,0.0,10.1 / 10.1,0,0 outside stock classes,signoff.rst
 release-2,2026-12-21 21:26,signoff run signoff/ccm_eco.toml --release -j 4 (same clone),patched RTL with the ECO (release 1.1),9,release sign-off,42473,7746,33.8,0.0,10.1,0,0 outside stock classes,signoff.rst
+ccm5-synth-1,2026-12-21 22:05,make ccm5-synth,release 1.1 copy at five lanes,5,synthesis,29942,15500.5,-91.9 (synthesis estimate),,,,,ccm5.rst
+ccm5-place-1,2026-12-21 22:06,make ccm5-layout,release 1.1 copy at five lanes,5,detailed placement,29942,,61.5,0.0,-8.0,0 (estimate),,ccm5.rst
+ccm5-route-1,2026-12-21 22:09,make ccm5-final,release 1.1 copy at five lanes,5,final timing and GDS,29942,,37.3,0.0,10.0,0,0,ccm5.rst
+ccm5-place-2,2026-12-21 22:12,make ccm5-layout,copies of colour bit 11 per matrix row,5,detailed placement,30124,,62.3,0.0,-8.0,0 (estimate),,ccm5.rst
+ccm5-route-2,2026-12-21 22:14,make ccm5-final,copies of colour bit 11 per matrix row,5,final timing and GDS,30124,,36.1,0.0,10.2,0,0,ccm5.rst
+ccm5-synth-3,2026-12-21 22:14,make ccm5-synth,copies of colour bits 1 and 11 per matrix row,5,synthesis,30028,15499.5,-101.7 (synthesis estimate),,,,,ccm5.rst
+ccm5-place-3,2026-12-21 22:15,make ccm5-layout,copies of colour bits 1 and 11 per matrix row,5,detailed placement,30028,,74.8,0.0,-8.0,0 (estimate),,ccm5.rst
+fanout5-final,2026-12-21 22:15,make ccm5-layout BUILD=build/runs/fanout5/final LAYOUT_THREADS=4,committed derivative,5,detailed placement,30028,15499.5,74.8,0.0,-8.0,,,fanout.rst
+fanout5-top_only,2026-12-21 22:16,make ccm5-layout BUILD=build/runs/fanout5/top_only LAYOUT_THREADS=4 CCM5_EXTRA_PATCHES=runs/fanout_ccm5/top_only.patch,without the bit 1 copies,5,detailed placement,30124,15511.5,62.3,0.0,-8.0,,,fanout.rst
+fanout5-no_top_copy,2026-12-21 22:16,make ccm5-layout BUILD=build/runs/fanout5/no_top_copy LAYOUT_THREADS=4 CCM5_EXTRA_PATCHES=runs/fanout_ccm5/no_top_copy.patch,without the bit 1 and bit 11 copies,5,detailed placement,29942,15500.5,61.5,0.0,-8.0,,,fanout.rst
+fanout5-no_phase_copies,2026-12-21 22:17,make ccm5-layout BUILD=build/runs/fanout5/no_phase_copies LAYOUT_THREADS=4 CCM5_EXTRA_PATCHES=runs/fanout_ccm5/no_phase_copies.patch,one phase select per lane,5,detailed placement,30038,15485.6,60.5,0.0,-8.0,,,fanout.rst
+fanout5-no_reset_copies,2026-12-21 22:17,make ccm5-layout BUILD=build/runs/fanout5/no_reset_copies LAYOUT_THREADS=4 CCM5_EXTRA_PATCHES=runs/fanout_ccm5/no_reset_copies.patch,one core reset register,5,detailed placement,30068,15494.2,74.1,0.0,-8.0,,,fanout.rst
+ccm5-route-3,2026-12-21 22:19,make ccm5-final ccm5-views,copies of colour bits 1 and 11 per matrix row,5,final timing with GDS and views,30028,,46.1,0.0,10.2,0,0,ccm5.rst
+ci-3,2026-12-21 22:27,bash .ci/run (clean clone of 87bb0b3),release 1.0 and 1.1 and derivative ccm5,9 and 5,detailed placement of ccm and bench of all three,,,,,,,,signoff.rst
+ccm5-signoff-1,2026-12-21 22:38,make ccm5-views-update ccm5-signoff,copies of colour bits 1 and 11 per matrix row,5,GDS and full sign-off (record not yet written),30028,5707.9,46.1,0.0,10.2,0,0 outside stock classes,ccm5.rst
