@@ -110,7 +110,14 @@ Placement and global route
 --------------------------
 
 The floorplan check passed its 18 items on every placement, with the same
-macro row, channel widths (15 um), pin sides and chains as ``ccm``. Placed
+macro row, channel widths (15 um), pin sides and chains as ``ccm``. The
+floorplan picture (``make ccm5-picture``, the placed layout as openroad draws
+it) shows the macro pairs at the north edge with the channel fences between
+them, the reserved M7 bands and the cell density below.
+
+.. image:: ../doc/img/ccm5_placed.png
+   :width: 560
+   :alt: Placed ccm5 as a density map: the eight macros in four pairs along the north edge, the channel fences between the macros of each pair, and the standard cells in the band below the macro row Placed
 timing at SS in the functional mode, with scan flops, clock gates, the 5% OCV
 derates and 30 ps of setup uncertainty on ideal clocks:
 
