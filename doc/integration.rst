@@ -155,6 +155,418 @@ the fabric 1.8 ns of the 2 ns control cycle, well inside its 1.1 ns budget. Hold
 1.0 figures, since the worst paths are 1.0 paths that the ECO left alone (run
 record "Release 1.1 ECO").
 
+Derivative ccm5
+---------------
+
+``ccm5`` is the same engine built with five coefficient lanes (``LANES`` = 5) in
+place of nine. It has the function of release 1.1, white clip included, and
+takes one pixel every second cycle, which gives 500 Mpixel/s at 1.0 GHz. Use it
+in a pipe that needs no more than that, such as the 4K30 product, whose stream
+needs 297 Mpixel/s with its blanking. It was laid out by the same flow as
+``ccm``, on a smaller outline, and the views handed to you name the cell
+``ccm5``.
+
+The ports and their names, the clocks, the modes, the resets, the register map,
+the I/O budgets and the constraint files are those of ``ccm``. The sections
+after this one apply to a ``ccm5`` instance as well, with the figures of this
+section in place of those of ``ccm``. The interface document and the
+specification of the derivative, written by ``make ccm5-source``, give the
+figures that depend on the lane count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm`` 1.1
+     - ``ccm5``
+   * - Coefficient lanes
+     - 9
+     - 5
+   * - Rate at 1.0 GHz
+     - one pixel per cycle
+     - one pixel per two cycles
+   * - Sustained workload in the sign-off run
+     - 100% of the rate
+     - 100% of the rate
+   * - ``m_axis_tvalid`` after the accepting edge, queue empty
+     - 17 cycles
+     - 18 cycles
+   * - Output queue
+     - 20 entries
+     - 11 entries
+   * - ``STATUS.LANES``
+     - 9
+     - 5
+   * - ``STATUS.REVISION``
+     - 1
+     - 1
+   * - White level sampled at the ``clk`` edge
+     - *n* + 16
+     - *n* + 17
+
+Here *n* is the edge that accepts the frame's ``tuser`` pixel. With
+``LANES`` = 5, ``s_axis_tready`` is low in the cycle after every accepted pixel.
+
+Views of ccm5
+~~~~~~~~~~~~~
+
+``make ccm5-handoff`` builds the set in ``build/handoff-ccm5/`` with its
+manifest, and the LEF and both Liberty models are committed under
+``views/ccm5/``. Each view holds what the ``ccm`` view of its kind holds
+(section "Views"), under the cell name ``ccm5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Where the name ``ccm5`` stands
+   * - GDS
+     - ``ccm5.gds``
+     - top cell
+   * - LEF
+     - ``ccm5.lef``
+     - ``MACRO`` and ``FOREIGN``
+   * - Liberty SS and FF
+     - ``ccm5_ss.lib``, ``ccm5_ff.lib``
+     - cell, in the libraries ``ccm5_ss`` and ``ccm5_ff``
+   * - Netlist
+     - ``ccm5.v``
+     - top module
+   * - SPEF SS and FF
+     - ``ccm5_ss.spef``, ``ccm5_ff.spef``
+     - ``*DESIGN``
+   * - SDC
+     - ``ccm5_func.sdc``, ``ccm5_shift.sdc``
+     - ``current_design``
+
+The layout database and the signed-off GDS keep the top cell ``ccm``, as the RTL
+does. ``make ccm5-handoff`` streams the hand-off GDS under the top cell ``ccm5``
+and compares it with the signed-off one layer by layer, together with their
+child cells and placements. The two hold the same geometry on all 46 items of
+that comparison.
+
+The abstract is of the release 1.1 kind. M1 to M6 are obstructed over the whole
+block and M7 everywhere outside the eight reserved bands. Each signal pin is
+left open on its own layer, with 0.072 um of the layer's spacing around it. M8
+is obstructed over the supply straps by 13 rectangles 4.2 um high, each over a
+VSS and VDD strap pair, and one 1.6 um high over the northmost VSS strap.
+Nothing is drawn on M9. ``make ccm5-abstract-check`` holds the LEF to these
+obstructions.
+
+Outline and pins of ccm5
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is 211.776 um wide and 151.200 um high (32,021 um2, 1.40:1). Its core
+lies 2.16 um inside every edge. The eight SRAM macros stand in one row along the
+north edge, from 65.04 um to 149.04 um above the south edge, and every signal
+pin lies on the west, east or south edge below that row. Place the lower-left
+corner on the grid given for ``ccm`` in section "Outline", and the instance in
+R0 (section "Orientation"). The pins and bands of ``ccm5`` then fall on the
+platform's tracks, as those of ``ccm`` do.
+
+The pins have the shape, the layers and the order of the ``ccm`` pins (section
+"Pins"), and only their offsets differ. The offsets below are pin centres,
+measured along the edge from the lower-left corner of the block in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - First offset (um)
+     - Last offset (um)
+     - Pitch (um)
+   * - ``s_axis_tdata[35:0]``
+     - west
+     - M4
+     - 3.660
+     - 55.452
+     - 1.440 or 1.488
+   * - ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tready``
+     - west
+     - M4
+     - 56.940
+     - 61.404
+     - 1.488
+   * - ``m_axis_tdata[35:0]``
+     - east
+     - M4
+     - 3.660
+     - 55.452
+     - 1.440 or 1.488
+   * - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tready``
+     - east
+     - M4
+     - 56.940
+     - 61.404
+     - 1.488
+   * - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - south
+     - M5
+     - 3.516
+     - 26.556
+     - 1.344 or 1.392
+   * - ``s_axil_awaddr[15:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - south
+     - M5
+     - 27.900
+     - 50.940
+     - 1.344 or 1.392
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``
+     - south
+     - M5
+     - 52.332
+     - 102.492
+     - 1.344 or 1.392
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - south
+     - M5
+     - 103.836
+     - 107.916
+     - 1.344 or 1.392
+   * - ``rst_n``, ``clk``, ``ctl_rst_n``, ``ctl_clk_out``
+     - south
+     - M5
+     - 109.260
+     - 113.340
+     - 1.344 or 1.392
+   * - ``s_axil_araddr[15:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - south
+     - M5
+     - 114.684
+     - 137.724
+     - 1.344 or 1.392
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``
+     - south
+     - M5
+     - 139.068
+     - 186.540
+     - 1.344 or 1.392
+   * - ``scan_out[15:0]``
+     - south
+     - M5
+     - 187.884
+     - 208.236
+     - 1.344 or 1.392
+
+``clk`` is at 110.604 um and ``ctl_clk_out`` at 113.340 um. The west and east
+edges hold 40 pins each and the south edge 152, as on ``ccm``, and each input
+bit of the pixel bus is again level with its output bit.
+
+Bands and supply pins of ccm5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``ccm5`` instance has eight reserved M7 bands, as ``ccm`` has, and you use
+them in the same way (section "Routing over the block"). They stand at new
+positions, repeat about every 26.47 um, and hold 1,103 of the 3,309 M7 tracks of
+the block.
+
+.. list-table:: Reserved M7 bands of ccm5, from the west edge of the block in R0
+   :header-rows: 1
+
+   * - Band
+     - From x (um)
+     - To x (um)
+     - M7 tracks
+   * - 0
+     - 8.816
+     - 17.584
+     - 137
+   * - 1
+     - 35.248
+     - 44.080
+     - 138
+   * - 2
+     - 61.744
+     - 70.576
+     - 138
+   * - 3
+     - 88.240
+     - 97.072
+     - 138
+   * - 4
+     - 114.672
+     - 123.504
+     - 138
+   * - 5
+     - 141.168
+     - 150.000
+     - 138
+   * - 6
+     - 167.664
+     - 176.496
+     - 138
+   * - 7
+     - 194.096
+     - 202.928
+     - 138
+
+The supply pins are the block's M8 straps. They run east to west across the core
+(x from 2.16 to 209.574 um), 1.6 um wide, every 10.8 um for each rail. Each VDD
+strap lies 2.6 um above a VSS strap. The northmost VSS strap has no VDD strap
+above it, so VSS has one strap more than VDD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Straps
+     - First centre y (um)
+     - Last centre y (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 13
+     - 10.16
+     - 139.76
+     - 10.8
+   * - ``VSS``
+     - 14
+     - 7.56
+     - 147.96
+     - 10.8
+
+Connect them as section "Power" describes for ``ccm``, with M9 straps that cross
+every M8 strap of both rails. The sign-off run measured the drop inside the
+block with each point of its M8 straps held at the supply, and your grid must
+keep its drop at those straps within the rest of the 3% limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Block's own drop
+     - Left for the chip grid at the block's M8 straps
+   * - ``VDD``
+     - 3%
+     - 0.525%
+     - 2.475%
+   * - ``VSS``
+     - 3%
+     - 0.810%
+     - 2.190%
+
+These figures are at the typical corner with the activity of the sustained
+workload (one pixel per two cycles), at which one instance takes 58.6 mW, and
+with each SRAM macro counted at 3 mW.
+
+Scan chains of ccm5
+~~~~~~~~~~~~~~~~~~~
+
+``ccm5`` has the 16 chains and the scan ports of ``ccm``, and it is shifted in
+the same way (section "Scan"). Its 7,527 flops are stitched into these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Data at ``scan_out``
+   * - 0
+     - ``ctl_clk``
+     - 257
+     - inverted
+   * - 1, 4, 7, 10, 13
+     - ``clk``
+     - 484
+     - not inverted
+   * - 2, 3, 5, 6, 8, 9, 11, 12, 14, 15
+     - ``clk``
+     - 485
+     - inverted
+
+A full load takes 485 cycles. The shift simulation of the final netlist in the
+sign-off run shifted 740 bits through all 16 chains at 100 MHz and found no
+mismatch.
+
+Port timing of ccm5
+~~~~~~~~~~~~~~~~~~~
+
+The port timing of the ``ccm5`` models, generated as for ``ccm``:
+
+.. include:: port_timing_ccm5.rst
+
+The AXI4-Lite inputs need 177.9 ps of setup at SS, against 184.0 ps in release
+1.1.
+
+Comparison with ccm
+~~~~~~~~~~~~~~~~~~~
+
+The table compares ``ccm5`` with release 1.1 of ``ccm``. The timing and clock
+figures of both blocks come from their sign-off runs on the routed and
+extracted layout (run records "Derivative ccm5" and "Release 1.1 ECO").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ccm5`` against ``ccm`` 1.1
+   * - Ports, their names, pin order, pin edges and pin layers
+     - The same.
+   * - Outline and pin offsets
+     - Differ (section "Outline and pins of ccm5").
+   * - Reserved M7 bands
+     - Eight, as on ``ccm``, at new positions, with 1,103 tracks in place of
+       1,165.
+   * - Supply pins
+     - M8 straps of the same width and pitch, 13 for ``VDD`` and 14 for ``VSS``
+       in place of 14 each.
+   * - Clocks and the forwarded clock ``ctl_clk_out``
+     - The same.
+   * - I/O budgets
+     - The same.
+   * - Constraints
+     - The same files for both modes. The handed-off SDC is written from them
+       for the ``ccm5`` layout.
+   * - Worst setup at SS
+     - +46.1 ps (+33.8 ps).
+   * - Worst hold at FF and at SS, both modes
+     - +10.2 ps and +31.1 ps (+10.1 ps and +30.2 ps).
+   * - Mean clock arrival at the ``clk`` port registers, SS and FF
+     - 253.6 ps and 144.3 ps (287.9 ps and 166.3 ps).
+   * - Mean clock arrival at the ``ctl_clk`` port registers, SS and FF
+     - 251.8 ps and 141.5 ps (282.9 ps and 162.3 ps).
+   * - Clock skew
+     - 24.2 ps (46.0 ps).
+   * - Clock skew at the ``clk`` port registers at SS
+     - 9.7 ps (17.1 ps).
+   * - Clock slew at TT
+     - 36.0 ps (50.0 ps).
+
+What the chip does differently
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``ccm5`` instance is placed, powered, clocked and timed as a ``ccm`` instance
+is, with these exceptions:
+
+- A chip that holds both blocks reads both abstracts and both pairs of Liberty
+  libraries. Their cell and library names differ, so a chip library or a GDS
+  merge can hold both without a clash.
+- Balance the clock tree of the chip to the ``ccm5`` clock arrival in the
+  table above, which is earlier than that of ``ccm``.
+- Route the line-buffer buses over a ``ccm5`` instance in the ``ccm5`` bands.
+- Connect the chip grid to the ``ccm5`` straps, whose count and positions differ.
+- The line-timing controller must delay the frame's metadata by 18 cycles.
+- A tester shifts 485 cycles for a full load, in place of 672, and uses the
+  chain table above.
+- Firmware reads ``STATUS.LANES`` to tell which block it talks to (5 for
+  ``ccm5``, 9 for ``ccm``), since both read ``REVISION`` 1. A ``CLIP`` write
+  timed against a frame start counts 17 cycles in ``ccm5``.
+
+The two-cycle AXI4-Lite exception of section "Clocks" applies to ``ccm5`` as it
+does to ``ccm``.
+
+As for ``ccm``, every path into or out of an SRAM, the power and the static drop
+rest on the SRAM's typical-only view and are estimates (section "Estimates and
+open points"). The outline, pins, bands and straps of ``ccm5`` were read from its
+final DEF and its abstract, the band tracks from its floorplan, and the chain
+table from its scan stitch. The timing, clock, drop and power figures and the
+shift simulation come from its sign-off run (``make ccm5-signoff``, run record
+"Derivative ccm5"), and the port timing from the committed ``ccm5`` models.
+
 Placement
 ---------
 
