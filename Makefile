@@ -20,6 +20,7 @@ include tools/eco.mk
 include tools/eco_handoff.mk
 include tools/pictures.mk
 include tools/ccm5.mk
+include tools/chip_timing.mk
 
 # Check the reference model against hand-worked values
 model-test:

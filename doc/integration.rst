@@ -149,8 +149,9 @@ The port timing of the 1.1 models, generated as for 1.0:
 
 The AXI4-Lite inputs now need 184.0 ps of setup at SS (66.2 ps in 1.0),
 because the address of a read or write of ``CLIP`` is decoded from the pins in
-the handshake cycle. With the two-cycle exception of section "Clocks", that leaves
-the fabric 1.8 ns of the 2 ns control cycle, well inside its 1.1 ns budget. Hold inside the block is again at least
+the handshake cycle. With the two-cycle exception of section "Clocks", the chip
+timing trial met with the fabric's whole 1.1 ns budget on every AXI4-Lite wire,
+with +143.4 ps of setup to spare at SS. Hold inside the block is again at least
 +10.1 ps at FF and +30.2 ps at SS in both modes, and setup +33.8 ps at SS, the
 1.0 figures, since the worst paths are 1.0 paths that the ECO left alone (run
 record "Release 1.1 ECO").
@@ -873,24 +874,90 @@ cycle, and forwards it through buffers on ``ctl_clk_out``. The constraints
 declare it as a generated clock of ``clk`` with edges 1, 2 and 5. Each rising
 edge of ``ctl_clk`` is therefore a rising edge of ``clk``, and the clock is high
 for 500 ps and low for 1,500 ps. In the chip constraints, declare a generated
-clock of the instance's ``clk`` pin on its ``ctl_clk_out`` pin with the same
-edges, and let it propagate through the models' arc from ``clk`` to
-``ctl_clk_out``.
+clock on the instance's ``ctl_clk_out`` pin with the same edges, take the point
+where the chip defines ``clk`` as its source, and propagate it. Its latency then
+runs through the chip's tree and the models' arc from ``clk`` to
+``ctl_clk_out``. Do not take the instance's ``clk`` pin as the source, because
+OpenSTA never finished its clock search with that source in the chip timing
+trial.
 
 Clock the AXI4-Lite master of each instance, or the bridge in front of it, with
 that instance's own ``ctl_clk_out``. The timing models relate every AXI4-Lite
 arc to ``clk``, because a model holds no generated clock, so a chip timing run
 with the models checks these paths in one ``clk`` cycle. The block samples its
 AXI4-Lite inputs and changes its AXI4-Lite outputs only at ``ctl_clk`` edges,
-which are every second ``clk`` edge, so the 1.1 ns budget needs the two-cycle
-relation back: give the paths between the master's clock and the
-``s_axil_*`` pins a multicycle of 2 for setup and 1 for hold, counted in
-``clk`` cycles. This was worked out from the models and has not been run in a
-chip timing session. Flat timing with the netlist and the block's constraints
-keeps ``ctl_clk`` and needs no such exception. The AXI4-Lite outputs of the block change
-as early as its mean control clock arrival, so the tree that you build below
-``ctl_clk_out`` comes straight off their hold margin at the master. Keep it
-short.
+which are every second ``clk`` edge. Give the paths between the master's
+registers and the ``s_axil_*`` pins a multicycle of 2 for setup and 1 for hold,
+counted in ``clk`` cycles at the block's end of each path. That end captures the
+inputs and launches the outputs, so the inputs take ``-end`` and the outputs
+``-start``. Name the end in every command, because with the default ends the
+outputs' setup is checked over three ``clk`` cycles and every hold check moves
+by one ``clk`` cycle. For an instance ``u_ccm`` whose control clock you named
+``ctl_clk``:
+
+.. code-block:: tcl
+
+   set axil_in [get_pins u_ccm/s_axil_* -filter "direction == input"]
+   set axil_out [get_pins u_ccm/s_axil_* -filter "direction == output"]
+   set_multicycle_path 2 -setup -end -from [get_clocks ctl_clk] -through $axil_in -to [get_clocks clk]
+   set_multicycle_path 1 -hold -end -from [get_clocks ctl_clk] -through $axil_in -to [get_clocks clk]
+   set_multicycle_path 2 -setup -start -from [get_clocks clk] -through $axil_out -to [get_clocks ctl_clk]
+   set_multicycle_path 1 -hold -start -from [get_clocks clk] -through $axil_out -to [get_clocks ctl_clk]
+
+Flat timing with the netlist and the block's constraints keeps ``ctl_clk`` and
+needs no such exception.
+
+``make chip-timing`` times the models of a block in a test top that has a
+master register on every ``s_axil_*`` pin, clocked from ``ctl_clk_out``, with
+the master's whole 1.1 ns on each wire between them (run record "Chip timing
+trial"). With the exception, setup and hold meet at both corners. Without it,
+setup misses in both directions, because in a single ``clk`` cycle the master
+keeps only about 0.3 ns at SS for its wiring and logic.
+
+The AXI4-Lite outputs of the block change before ``ctl_clk_out`` reaches the
+master's registers, so their hold at the master needs delay that the chip adds.
+In the trial the 114 master registers hang on ``ctl_clk_out`` with no tree.
+Without added delay the outputs missed hold by the figures in the last column
+of the table, and four ``HB4xp67_ASAP7_75t_L`` hold buffers on each output
+path gave the figures in the hold column. Every picosecond of tree that you
+build below ``ctl_clk_out`` adds to the delay needed. Keep that tree short,
+and repair hold on these paths at both corners to the 6 ps port margin of
+section "Timing budgets". The figures include 5% OCV on the models' arcs, as on
+every cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Corner
+     - Worst setup with the exception
+     - Worst setup without it
+     - Worst hold, four hold buffers
+     - Worst hold at the master, no added delay
+   * - ``ccm`` 1.1
+     - SS
+     - +143.4 ps
+     - -856.6 ps
+     - +120.0 ps
+     - -121.8 ps
+   * - ``ccm`` 1.1
+     - FF
+     - +463.1 ps
+     - -536.9 ps
+     - +58.4 ps
+     - -71.0 ps
+   * - ``ccm5``
+     - SS
+     - +92.5 ps
+     - -907.5 ps
+     - +54.7 ps
+     - -192.0 ps
+   * - ``ccm5``
+     - FF
+     - +429.0 ps
+     - -571.0 ps
+     - +30.1 ps
+     - -102.6 ps
 
 ``ctl_clk_out`` stops low while both resets are asserted together, within 6
 ``clk`` cycles of the later of the two falls. It runs again within 8 cycles of
