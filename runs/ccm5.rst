@@ -297,6 +297,9 @@ reports give them (``ccm5-signoff-1``, the same layout):
    * - ``shift``, SS
      - +5,557.1 ps, ``s_axil_wstrb[3]`` to the enable of ``u_csr.u_write_gate``
      - +31.1 ps, the same hop as in ``func``
+   * - ``shift``, TT
+     - +5,677.9 ps, the same path
+     - +17.4 ps, the same hop as in ``func``
    * - ``shift``, FF
      - +5,745.1 ps, the same path
      - +10.2 ps, the same hop as in ``func``
