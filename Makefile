@@ -21,6 +21,7 @@ include tools/eco_handoff.mk
 include tools/pictures.mk
 include tools/ccm5.mk
 include tools/chip_timing.mk
+include tools/mutant_proof.mk
 
 # Check the reference model against hand-worked values
 model-test:

@@ -129,3 +129,160 @@ data and the unclipped pixels. Seven faults planted by hand in a copy of the
 patched RTL (a compare bit, the sampling condition, the reset values, a strobe,
 the sampling edge and the disabled-frame rule) were each caught by at least one
 run.
+
+Proof of the survivor
+~~~~~~~~~~~~~~~~~~~~~
+
+``make mutant-proof`` (``tools/mutant_proof.mk``) asks the equivalence checker
+whether the survivor can change an output from reset. The mutant is kept as
+``tests/mutants/commit_request.patch``, which the target applies to a copy of
+the patched RTL in the build folder. Each copy is synthesized, and the checker
+compares the patched RTL with the mutant's netlist in its replace mode: after
+both resets are held together for 20 ``clk`` cycles, every run of the netlist
+must be a run of the RTL. ``clk`` is the only clock input (``ctl_clk`` is made
+from it inside), and ``scan_en`` is held at 0 as the sign-off command holds it.
+Each netlist is first proved against its own RTL, so that a difference belongs
+to the mutant and not to synthesis. A second mutant of the same expression,
+``loader_done`` stuck at 1 (``tests/mutants/loader_done.patch``), answers a
+commit before its node is written, which the testbench sees. It must come out
+different in every setting, to show that the setting can find a difference.
+Each of the nine netlists (three copies in each of the three settings below)
+was proved equal to its own RTL in 6 to 8 s. The checks ran on the 1.1 copy
+only, because ``ccm_csr.sv`` is the same file in the five-lane copy. Each had a
+budget of 900 s on 4 threads, and the whole target took 40 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Inputs held
+     - Survivor
+     - Visible mutant
+   * - any
+     - ``scan_en``
+     - different at ``s_axil_bvalid``, frame 4,844, 148 s
+     - different at ``s_axil_bresp[1]``, frame 8,582, 277 s
+   * - functional
+     - ``scan_en``, ``test_mode``
+     - no answer: no relation found when the search ran out of its share at 669 s
+     - different at ``s_axil_bresp[1]``, frame 10,348, 347 s
+   * - reset rule
+     - as functional, with each reset pulse held for at least 12 cycles by
+       ``tests/mutants/ccm_reset_rule.sv``
+     - no answer: no relation found when the search ran out of its share at 694 s
+     - different at ``s_axil_bresp[1]``, frame 1,698, 74 s
+
+The checker counts frames, in which ``clk`` is an input like any other, so a
+``clk`` cycle takes two frames or more. With no setting proved, ``make
+mutant-proof`` ends in FAIL. The difference with ``test_mode`` free is a real
+run. Its inputs, replayed in
+the simulator on the patched RTL and on the mutant, give the same difference.
+After about 2,400 cycles of traffic a commit is accepted, and
+``ctl_rst_n`` is low for one cycle three cycles later. With ``test_mode`` at 1
+the raw reset passes the synchronizer, so it reaches the control registers four
+cycles after that, for one cycle. It clears ``commit_request`` after the loader
+has taken the node, the loader writes the node one cycle later, and the mutant
+answers a write whose response the reset had cancelled. The interface document
+asks you to hold ``test_mode`` low in functional operation ("Scan and test").
+
+``make mutant-pulse`` shows the same effect in the functional mode, where the
+checker gave no answer. It commits node (0, 0, 0) and pulses ``ctl_rst_n`` low
+for 1 to 16 cycles, with the commit offered from 20 cycles before to 12 cycles
+after the pulse falls (528 trials, no pixel traffic), on the patched copy and on
+the mutant, and compares the write responses cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse
+     - Commit offered, cycles after the fall, where the mutant answers
+   * - 1 or 2 cycles
+     - -4 to 1
+   * - 3 or 4 cycles
+     - -2 to 1
+   * - 5 or 6 cycles
+     - 0 and 1
+   * - 7 to 16 cycles
+     - none
+
+The interface document asks for reset pulses of at least 12 cycles ("Clocks
+and resets"), and says that a transfer accepted just before a shorter pulse
+arrives is lost. In the sweep the mutant changes only the outcome of stimuli
+outside that rule, but the sweep is no proof that no stimulus inside the rule
+shows it. The target fails if the mutant shows with a pulse of 12 cycles or more,
+or in no trial. With ``tests/mutants/loader_done.patch`` in place of the
+survivor (``MUTANT_PULSE_PATCH``) it fails, since that mutant differs at every
+width. The five-lane copy gives the same table
+(``MUTANT_PULSE_SOURCE=build/ccm5/src``).
+
+The survivor stays a survivor of the sign-off command. A testbench run would
+catch it with a commit offered in the cycle that a control reset pulse of 1 to
+6 cycles falls, expecting no write response as the interface document says.
+The testbench and its cases are unchanged.
+
+Derivative ccm5
+---------------
+
+Run: ``signoff run signoff/ccm5.toml --only lock,design,bench,mutants,coverage
+-j 4`` (``make ccm5-ci``) on the five-lane copy, whose testbench, model and cases
+are those of release 1.1. The figures are from the copy with the lanes, fanout
+and specification patches. A run on the copy before the fanout patch drew the
+same mutants with the same verdicts and covered 652 of 652 lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``ccm5``
+   * - Runs passing
+     - 12 of 12
+     - 12 of 12, rate 100% of one pixel per two cycles, latency 18 cycles
+   * - Mutants caught, all modules (limit 26)
+     - 29 of 30
+     - 28 of 30
+   * - Mutants caught, control logic (limit 14)
+     - 20 of 20
+     - 20 of 20
+   * - Lines covered
+     - 635 of 635
+     - 659 of 659
+   * - Branches covered
+     - 196 of 198
+     - 200 of 202
+
+Every bar is met, so nothing is pending. The counts differ from release 1.1
+because code that ``LANES`` switches on or off is counted only where it is
+built. Every line of the two-phase lanes is reached, and the draw took their
+phase hold (``hold_first`` of lane 1 inverted, caught by ``both_resets``). Beside
+the survivors, each draw had one mutant proved equivalent (the matrix constant
+that survived in release 1.0, and ``(credits == ONE) & pop_seen`` stuck at 0 in
+``credit_spare``) and one set aside by rule (a clock gate's test pin, and a
+bank's chip enable stuck at 1).
+
+The two survivors are both in ``ccm_csr.sv``, which is the same file in both
+copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+     - Test that would
+   * - ``u_csr.commit_request`` stuck at 1 in ``commit_request & loader_done``
+       (line 264)
+     - The release 1.1 survivor, above. It shows only with a control reset
+       pulse shorter than the interface document allows.
+     - A commit offered in the cycle that a control reset pulse of 1 to 6
+       cycles falls, expecting no write response
+   * - ``write_merged[9]`` inverted in ``write_merged[11:8] > 4'd12`` (line 207,
+       the saturation of ``NODES_Y``)
+     - The compare sees the written value with bit 1 flipped, which changes the
+       stored value only for a write of 14: it is kept as 14 instead of 12. The
+       cases write 0 to 5, 11, 12, 13 and 15 to that field, never 14.
+     - A ``GRID`` write of ``0x000A0E08`` in the saturation list of the
+       ``registers`` run, read back as ``0x000A0C08``. A copy of the patched
+       RTL with the mutant reads back ``0x000A0E08``.
+
+The two uncovered branches are the counter saturations of release 1.0
+(``ccm_indexer.sv``, lines 113 and 114), which need a line of 65,536 pixels.
