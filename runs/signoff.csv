@@ -35,3 +35,21 @@ ccm-eco,setup_slack_ns,0.033843
 ccm-eco,synth_cells,42473
 ccm-eco,timed_endpoints,43086
 ccm-eco,wire_length_um,352590
+ccm5,bench_cycles,13408
+ccm5,bench_latency_cycles,18
+ccm5,bench_rate_pct,100
+ccm5,bench_stream_begin_ns,5174.5
+ccm5,bench_stream_end_ns,13364.5
+ccm5,cell_area_um2,5707.9
+ccm5,core_area_um2,30465
+ccm5,die_area_um2,32020.5
+ccm5,excepted_endpoints,8
+ccm5,exceptions,5
+ccm5,hold_slack_ns,0.010193
+ccm5,max_delays_ns,1
+ccm5,period_ns,1
+ccm5,power_mw,58.6479
+ccm5,setup_slack_ns,0.046068
+ccm5,synth_cells,30028
+ccm5,timed_endpoints,32454
+ccm5,wire_length_um,256783
