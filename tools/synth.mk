@@ -28,11 +28,12 @@ $(SYNTH_NETLIST): tools/synth.tcl $(if $(SYNTH_LIST),$(SYNTH_LIST),rtl/ccm.f) $(
 # Prove the synthesized netlist equal to the RTL
 eqcheck-synth: $(SYNTH_NETLIST)
 	BUILD=$(BUILD) python3 tools/eqcheck/run_eqcheck.py $(SYNTH_NETLIST) --name synth \
-	  --stages $(SYNTH_DIR)/stages --budget $(EQCHECK_BUDGET_S) $(if $(SYNTH_LANES),--lanes $(SYNTH_LANES))
+	  --stages $(SYNTH_DIR)/stages --budget $(EQCHECK_BUDGET_S) $(if $(SYNTH_LANES),--lanes $(SYNTH_LANES)) \
+	  $(if $(SYNTH_LIST),--rtl-list $(SYNTH_LIST))
 
 # Prove any later netlist equal to the RTL, with the synthesis stages as hints
 eqcheck:
 	@test -n "$(NETLIST)" || { echo "eqcheck: give NETLIST=path"; exit 2; }
 	BUILD=$(BUILD) python3 tools/eqcheck/run_eqcheck.py $(NETLIST) --name $(basename $(notdir $(NETLIST))) \
 	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) --budget $(EQCHECK_BUDGET_S) \
-	  $(if $(SYNTH_LANES),--lanes $(SYNTH_LANES))
+	  $(if $(SYNTH_LANES),--lanes $(SYNTH_LANES)) $(if $(SYNTH_LIST),--rtl-list $(SYNTH_LIST))
