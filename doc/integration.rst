@@ -565,8 +565,10 @@ rest on the SRAM's typical-only view and are estimates (section "Estimates and
 open points"). The outline, pins, bands and straps of ``ccm5`` were read from its
 final DEF and its abstract, the band tracks from its floorplan, and the chain
 table from its scan stitch. The timing, clock, drop and power figures and the
-shift simulation come from its sign-off run (``make ccm5-signoff``, run record
-"Derivative ccm5"), and the port timing from the committed ``ccm5`` models.
+shift simulation come from its sign-off (``make ccm5-signoff``, which gave
+``SIGNOFF PASS`` from a clean checkout; run records "Derivative ccm5" and
+"Sign-off from a clean checkout"), and the port timing from the committed
+``ccm5`` models.
 
 Placement
 ---------
