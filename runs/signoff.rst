@@ -1,6 +1,95 @@
 Sign-off from a clean checkout
 ==============================
 
+Derivative ccm5 and both releases
+---------------------------------
+
+In a fresh clone of commit 1924bd5, with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--record`` built and signed off release 1.0, then the release 1.1
+ECO on it, then the derivative ``ccm5`` from its patched copy, each followed by
+the project's own target scripts (run ``signoff-4``, 71 minutes in all, each
+sign-off with four jobs). The make command ended with status 0. Its verdicts:
+
+- ``SIGNOFF PASS ccm: 28 passed; not applicable: lock, frozen, antenna,
+  levels, faults, record``. The lock was not applicable because the clone had
+  no locked copy beside it while ``ccm`` was judged. It was put in place before
+  the ECO's run, and the ``lock`` checks of ``ccm-eco`` and ``ccm5`` passed.
+- ``SIGNOFF PASS ccm-eco: 30 passed; not applicable: antenna, levels, faults,
+  record``.
+- ``SIGNOFF PASS ccm5: 29 passed; not applicable: frozen, antenna, levels,
+  faults, record``. Its 18 figures were written to ``runs/signoff.csv`` for the
+  first time and are committed with this record.
+
+The figures of ``ccm`` and ``ccm-eco`` equal those of ``signoff-3`` in every
+place, so their rows in ``runs/signoff.csv`` did not change. The figures of
+``ccm5`` equal those of ``ccm5-signoff-1`` in the working build, and its final
+netlist, placed netlist and final DEF are byte for byte the same files.
+
+The own scripts passed on ``ccm5``: the floorplan and chain checks on the placed
+and the clocked layout (18 of 18 each), the clock report (11 of 11), the M7
+bands, the SLVT share (11.0% of 37,128 cells in the final netlist), the static
+drop (VDD 0.525%, VSS 0.810%), the four-state reset run on the five-lane RTL and
+on the final netlist, the scan shift through all 16 chains of the final
+netlist (257 to 485 flops, 740 bits shifted, no mismatch), and the register
+fanout of the final layout (none over 32). In the same clone ``make
+ccm5-handoff`` built the hand-off set: the abstract passed its check, the
+hand-off GDS (top cell ``ccm5``) held the geometry of the signed-off GDS (top
+cell ``ccm``) on all 46 items, and the manifest lists nine files.
+
+``make ccm5-equivalence`` proved the placed and the final netlist of ``ccm5``
+equal to the five-lane RTL, in 14 s each, on the working build whose netlists
+are the same files. The target first ran against the frozen nine-lane RTL,
+because the equivalence rules did not pass the copy's file list on. That was
+fixed after this clone was made, and the same check of the final netlist
+against the nine-lane RTL now serves as the failing case (``NOT-EQUIVALENT``,
+3,352 registers without a partner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm5``
+   * - setup slack, worst of both modes at SS, TT and FF
+     - +46.1 ps
+   * - hold slack, worst of both modes and corners
+     - +10.2 ps (FF), +31.1 ps (SS), +17.4 ps (TT)
+   * - static IR drop
+     - VDD 0.525%, VSS 0.810% (limit 3%)
+   * - power on the workload (SRAMs at 3 mW each, an estimate)
+     - 58.6 mW
+   * - standard-cell area after routing
+     - 5,708 um2 in a 30,465 um2 core (32,021 um2 die)
+   * - wire length
+     - 256,783 um
+   * - committed views equal to the built ones
+     - LEF, SS and FF models of the cell ``ccm5`` (``rebuilt``)
+   * - testbench, mutants, coverage
+     - 12 of 12 runs on the RTL, its synthesis and the final netlist; 28 of 30
+       and 20 of 20 mutants; 100% of lines, 99.0% of branches
+   * - DRC
+     - no marker outside the 14 rule classes that stock blocks break too (52,012
+       markers there, on 71 of the die's 352 windows)
+
+``signoff run signoff/ccm5.toml --release -j 4`` on the same build, after
+``make signoff`` had written the figures, gave ``SIGNOFF PASS ccm5: 30
+passed; not applicable: frozen, antenna, levels, faults`` in 15 minutes (run
+``release-3``), with the record check comparing every main figure with
+``runs/signoff.csv``::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 302 s
+    PASS  clocks       16 of 16 items passed, 469 s
+    PASS  drc          3 of 3 items passed, 870 s
+    PASS  mutants      2 of 2 items passed, 889 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ccm5: 30 passed; not applicable: frozen, antenna, levels, faults
+
+CI (``.ci/run`` in a fresh clone of 87bb0b3 with an empty ``HOME``, run
+``ci-3``) passed its 9 steps in 7.5 minutes, with the derivative's lock,
+design, bench, mutant and coverage checks taking 96 s.
+
 Release 1.1
 -----------
 
