@@ -117,8 +117,9 @@ them, the reserved M7 bands and the cell density below.
 
 .. image:: ../doc/img/ccm5_placed.png
    :width: 560
-   :alt: Placed ccm5 as a density map: the eight macros in four pairs along the north edge, the channel fences between the macros of each pair, and the standard cells in the band below the macro row Placed
-timing at SS in the functional mode, with scan flops, clock gates, the 5% OCV
+   :alt: Placed ccm5 as a density map: the eight macros in four pairs along the north edge, the channel fences between the macros of each pair, and the standard cells in the band below the macro row
+
+Placed timing at SS in the functional mode, with scan flops, clock gates, the 5% OCV
 derates and 30 ps of setup uncertainty on ideal clocks:
 
 .. list-table::
