@@ -332,6 +332,92 @@ synthesis), 11.0% SLVT, and 256,780 um of wire.
    :width: 560
    :alt: Routed ccm5: eight SRAM macros along the north edge in four pairs with their pin channels, standard cells below them, the eight reserved M7 bands hatched, pins on the west, east and south edges
 
+Power on the workload
+---------------------
+
+Sign-off's power check gives ``ccm5`` 58.65 mW on the sustained workload at
+TT, against 58.41 mW for release 1.1, although ``ccm5`` streams at half the
+rate. ``scripts/power_by_unit.py`` splits sign-off's table of instance power by
+kind of cell and by unit, and averages the toggle rates of the lanes' pins from
+its activity file. Both columns come from the clean-checkout sign-off
+``signoff-4``::
+
+    python3 scripts/power_by_unit.py --run "ccm 1.1" build/signoff-eco 9 \
+      --run ccm5 build/ccm5/signoff-full 5
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind of cell
+     - ``ccm`` 1.1
+     - ``ccm5``
+   * - SRAM macros, the kit's view
+     - 22.56 mW
+     - 22.72 mW
+   * - SRAM macros, 3 mW each added by the specification
+     - 24.00 mW
+     - 24.00 mW
+   * - Registers
+     - 5.83 mW (10,159)
+     - 5.13 mW (7,527)
+   * - Clock tree buffers
+     - 3.17 mW (677)
+     - 2.69 mW (700)
+   * - Logic and repair buffers
+     - 2.64 mW (38,870)
+     - 3.95 mW (28,763)
+   * - Clock gates
+     - 0.21 mW
+     - 0.15 mW
+   * - Total
+     - 58.41 mW
+     - 58.65 mW
+
+The SRAMs take 46.7 mW in both. The kit's view charges 1.345 pJ on each edge
+of the macro's clock, whether the macro is enabled or not, so its 21.5 mW of
+internal power follows the clock and not the reads, and the specification's
+3 mW a macro is fixed. The clock tree and the registers' clock pins also
+switch every cycle at both lane counts.
+
+The logic is where the two differ. At nine lanes each lane takes the same
+coefficient of successive pixels, which mostly lie in the same grid cell, so
+its operands seldom change. At five lanes, lanes 0 to 3 alternate every cycle
+between two unrelated coefficients, so their interpolators switch on most
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``ccm`` 1.1
+     - ``ccm5``
+   * - Lanes with a second phase (0 to 3)
+     - none
+     - 5.59 mW, pins at 274.9 M/s on average
+   * - Lanes with one phase (all nine, or lane 4)
+     - 5.08 mW, pins at 143.6 M/s
+     - 0.41 mW, pins at 114.5 M/s
+   * - Matrix
+     - 1.06 mW
+     - 0.72 mW
+   * - Bank address and read registers
+     - 0.58 mW
+     - 0.59 mW
+   * - Clock tree
+     - 3.17 mW
+     - 2.69 mW
+   * - Indexer, delay line, queue, CSR and the rest
+     - 1.96 mW
+     - 1.92 mW
+
+The four two-phase lanes take more than the nine lanes of ``ccm``, and their x
+interpolators' pins toggle at 242.7 M/s against 79.5 M/s. The activity comes
+from a simulation without cell delays, so glitches are left out in both. Gating
+the macros' clock in the cycles without a read, which at five lanes are every
+second cycle, would lower the estimate of the kit's view by up to half. It was
+not tried, because no requirement bounds the power and the figure rests on the
+typical-only view.
+
 Sign-off
 --------
 
@@ -355,8 +441,19 @@ Not checked
 
 Every SRAM figure rests on the kit's typical-only view and is an estimate, as
 for ``ccm``. The congestion picture is openroad's global routing of the placed
-DEF, not the flow's own. The placement report's own drop estimate, made
-without the workload's activity, read 3.63% (VDD) and 3.83% (VSS), above the
-limit, as it read 3.51% for ``ccm``. The limit is held by sign-off's static
-analysis of the routed block with the workload's activity (VDD 0.525%, VSS
-0.810%). Why the two differ this much was not examined.
+DEF, not the flow's own.
+
+The placement report's own drop estimate read 3.63% (VDD) and 3.83% (VSS),
+above the limit, as it read 3.51% for ``ccm``, against sign-off's 0.525% and
+0.810% on the routed block. The cause is the power that the estimate spreads,
+not the grid. A scratch session on the placed database of ``ccm5-place-3``,
+without the report's wire estimate, read the same worst VDD drop (21.1 mV)
+with the sources over the full M8 straps as with the report's strap sources,
+and the layers and vias carry the same resistance in both analyses (M1 1.27
+ohm a square, V1 17.2 ohm a cut). The placement estimate takes the timer's
+default activity at SS, so its standard cells draw 65.0 mW (51.9 mW of it in
+combinational cells), against 11.9 mW in sign-off's workload run at TT. The
+worst drop follows the power, 22.1 mV at 0.63 V in a y interpolator of lane 1
+against 3.67 mV at 0.70 V at the upper end of channel 0 in sign-off. The
+placement figure is therefore a pessimistic bound on the grid and is not
+compared with the limit.
