@@ -22,6 +22,7 @@ include tools/pictures.mk
 include tools/ccm5.mk
 include tools/chip_timing.mk
 include tools/mutant_proof.mk
+include tools/abstract_route.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -41,7 +42,8 @@ early: $(LAYOUT_DIR)/7_placed.odb
 
 # Run every CI step and count the results
 ci:
-	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci synth layout equivalence early
+	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci synth layout equivalence early \
+	  abstract-route abstract-route-closed
 
 # Sign off release 1.0, the release 1.1 ECO built on it and the derivative ccm5, each with the project's own scripts
 signoff:

@@ -253,7 +253,10 @@ left open on its own layer, with 0.072 um of the layer's spacing around it. M8
 is obstructed over the supply straps by 13 rectangles 4.2 um high, each over a
 VSS and VDD strap pair, and one 1.6 um high over the northmost VSS strap.
 Nothing is drawn on M9. ``make ccm5-abstract-check`` holds the LEF to these
-obstructions.
+obstructions. In a test top, the project's router reached every signal pin of
+this abstract and of the 1.1 abstract through its opening and took one bus net
+across each band on M7, without a violation (run record "Abstract routing
+trial"). The chip's own router was not tried.
 
 Outline and pins of ccm5
 ~~~~~~~~~~~~~~~~~~~~~~~~

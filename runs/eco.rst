@@ -242,4 +242,4 @@ Not checked: the ECO's repair read the 1.0 extraction with estimates for the
 touched nets, not a fresh extraction, so the final timing above is the first
 timing of the routed ECO. It needed no second round. The pin openings of the
 1.1 abstract were tried with one open router on 12 pins, not with the chip's
-router.
+router. A later trial routed all of them (run record "Abstract routing trial").
