@@ -33,3 +33,4 @@ ci-3,2026-12-21 22:27,bash .ci/run (clean clone of 87bb0b3),release 1.0 and 1.1 
 ccm5-signoff-1,2026-12-21 22:38,make ccm5-views-update ccm5-signoff,copies of colour bits 1 and 11 per matrix row,5,GDS and full sign-off (record not yet written),30028,5707.9,46.1,0.0,10.2,0,0 outside stock classes,ccm5.rst
 signoff-4,2026-12-21 23:54,make signoff SIGNOFF_ARGS=--record (clean clone of 1924bd5),release 1.0 and 1.1 and derivative ccm5,9 and 5,GDS and full sign-off of ccm and ccm-eco and ccm5,42640 / 42473 / 30028,7713 / 7746 / 5708,33.8 / 33.8 / 46.1,0.0,10.1 / 10.1 / 10.2,0,0 outside stock classes,signoff.rst
 release-3,2026-12-22 00:17,signoff run signoff/ccm5.toml --release -j 4 (same clone),derivative ccm5,5,release sign-off,30028,5708,46.1,0.0,10.2,0,0 outside stock classes,signoff.rst
+signoff-5,2026-12-22 02:28,make signoff SIGNOFF_ARGS=--record (clean clone of 6a6652c),release 1.0 and 1.1 and derivative ccm5,9 and 5,GDS and full sign-off of ccm and ccm-eco and ccm5,42640 / 42473 / 30028,7713 / 7746 / 5708,33.8 / 33.8 / 46.1,0.0,10.1 / 10.1 / 10.2,0,0 outside stock classes,signoff.rst

@@ -36,6 +36,15 @@ ccm5-handoff`` built the hand-off set: the abstract passed its check, the
 hand-off GDS (top cell ``ccm5``) held the geometry of the signed-off GDS (top
 cell ``ccm``) on all 46 items, and the manifest lists nine files.
 
+The same command was repeated in a fresh clone of commit 6a6652c, which adds
+records, documents and trials after 1.0, 1.1 and ``ccm5`` (run ``signoff-5``,
+76 minutes, with a locked copy beside the clone from the start). It gave
+``SIGNOFF PASS ccm: 29 passed``, with the lock passing this time, ``SIGNOFF
+PASS ccm-eco: 30 passed`` and ``SIGNOFF PASS ccm5: 29 passed``, with the own
+scripts passing on all three. ``runs/signoff.csv`` did not change, and the
+final DEF of each level and the final netlist of ``ccm5`` are the same files as
+in ``signoff-4``.
+
 ``make ccm5-equivalence`` proved the placed and the final netlist of ``ccm5``
 equal to the five-lane RTL, in 14 s each, on the working build whose netlists
 are the same files. The target first ran against the frozen nine-lane RTL,
