@@ -23,6 +23,8 @@ include tools/ccm5.mk
 include tools/chip_timing.mk
 include tools/mutant_proof.mk
 include tools/abstract_route.mk
+include tools/lp.mk
+include tools/nodes_y_case.mk
 
 # Check the reference model against hand-worked values
 model-test:
