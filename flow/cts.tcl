@@ -74,12 +74,21 @@ estimate_parasitics -placement
 
 # Take the macros off the clock, to hang them on the register tree once it is built
 # The tree builder would put them on a macro tree of their own, clocked apart from their address and read registers.
+# A macro behind a clock gate of its own leaves with its gate, which is fed later in the macro's place.
 set macro_pins {}
+set macro_gates [dict create]
 foreach macro [find_macros] {
   set pin [$macro findITerm clk]
+  set driver [expr {[$pin getNet] eq "NULL" ? "NULL" : [net_driver [$pin getNet]]}]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    dict set macro_gates [$macro getName] $gate
+    [$gate findITerm CLK] disconnect
+  }
   lappend macro_pins $pin
   $pin disconnect
 }
+puts "took [llength $macro_pins] macros and [dict size $macro_gates] macro clock gates off the clock"
 
 # Lift the channel fences while the tree is built
 # The builder keeps its cells off every fence. With the fences in place it clocks the channel registers from the
@@ -256,16 +265,28 @@ foreach pin $macro_pins {
   }
   set aim [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
 
-  # Place the macro's buffer below its pin
+  # Place the macro's buffer below its pin, or the macro's own gate, sized for the pin, in its place
+  # Behind a gate and a buffer the macro's clock came too late for its lead at the fast corner.
   lassign [pin_centre $pin] x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_buffer_$bank"]
-  set net [odb::dbNet_create $block "macro_clock_$bank"]
+  if {[dict exists $macro_gates [$macro getName]]} {
+    set buffer [dict get $macro_gates [$macro getName]]
+    $buffer swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+    set net [[$buffer findITerm GCLK] getNet]
+    set input [$buffer findITerm CLK]
+  } else {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "macro_clock_buffer_$bank"]
+    set net [odb::dbNet_create $block "macro_clock_$bank"]
+    [$buffer findITerm Y] connect $net
+    set input [$buffer findITerm A]
+  }
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $x [expr {$y - [dbu 2.16]}]
   $buffer setPlacementStatus PLACED
-  [$block findGroup "channel_[expr {$bank / 2}]"] addInst $buffer
+  set group [$block findGroup "channel_[expr {$bank / 2}]"]
+  if {[$buffer getGroup] ne $group} {
+    $group addInst $buffer
+  }
 
   # Drive the long wire to the macro from a buffer at the tree net, which then sees one input pin
   # Hung on the tree nets directly, the eight feeds delayed the registers by 23 ps on average and doubled the skew.
@@ -273,7 +294,7 @@ foreach pin $macro_pins {
   set net [odb::dbNet_create $block "macro_feed_$bank"]
   $net setSigType CLOCK
   [$feed findITerm Y] connect $net
-  [$buffer findITerm A] connect $net
+  $input connect $net
   lassign [feed_by_arrival $feed $pin $core_nets $aim $x $y ff] source arrival
   join_fence_at $feed
   set_dont_touch [get_cells [list [$buffer getName] [$feed getName]]]
@@ -294,6 +315,11 @@ set control_nets [tree_nets [[$gate findITerm GCLK] getNet]]
 puts "ctl_clk tree: [llength $control_nets] nets before the clock gates"
 set forward_port [$block findBTerm ctl_clk_out]
 set port_net [$forward_port getNet]
+
+# Keep the port's own net out of the feeds
+# The forward buffer counts as a tree buffer, so its output net is among the tree nets, and feeding the buffer from
+# it would close a loop with no way from ctl_clk to the port.
+set control_nets [lsearch -all -inline -exact -not $control_nets $port_net]
 set forward "NULL"
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {

@@ -42,6 +42,19 @@ set m $core_margin
 set core_height [expr {(-2 * ($a - 1) * $m + sqrt(pow(2 * ($a - 1) * $m, 2) + 4 * $a * $core_area)) / (2 * $a)}]
 set die_height [expr {round(($core_height + 2 * $m) / $height_step) * $height_step}]
 set die_width [expr {round($a * $die_height / $width_step) * $width_step}]
+
+# Keep the die of the block that this layout replaces
+if {$die_outline ne ""} {
+  lassign $die_outline kept_width kept_height
+  puts [format "die sized %.3f x %.3f um from the cells, kept at %.3f x %.3f um" \
+    $die_width $die_height $kept_width $kept_height]
+  if {abs($kept_height / $height_step - round($kept_height / $height_step)) > 1e-6 ||
+      abs($kept_width / $width_step - round($kept_width / $width_step)) > 1e-6} {
+    stop_flow "kept die $die_outline is off the row and track steps"
+  }
+  set die_width $kept_width
+  set die_height $kept_height
+}
 set die_height [format %.3f $die_height]
 set die_width [format %.3f $die_width]
 set core_right [format %.3f [expr {$die_width - $core_margin}]]

@@ -61,6 +61,9 @@ set core_margin 2.16
 set height_step 2.16
 # The die width is a multiple of three M7 pitches, so a third of the M7 tracks is a whole number.
 set width_step 0.192
+# A new layout of a handed-off block keeps that block's die, given as width and height in um, so that its
+# abstract, pins and bands stay as they were. Empty sizes the die from the cell area.
+set die_outline [setting_from_env LAYOUT_OUTLINE ""]
 
 # Macros
 # A channel takes the M4 pins of two macros (2 x 267, 2 x 227 in use) and the registers behind them.
@@ -154,6 +157,8 @@ set slvt_limit 0.32
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 # A second buffer, where the feed leaves the tree, drives the long wire to the macro's own buffer.
 set macro_feed_buffer BUFx12_ASAP7_75t_L
+# A macro behind a clock gate of its own takes the gate in its buffer's place, sized like the buffer for the pin.
+set macro_clock_gate ICGx4_ASAP7_75t_L
 set macro_clock_lead 50
 # The early nets of the tree pass near the middle of the die. Within 120 um, banks 0 and 1 found none early enough
 # and kept only 11 and 12 ps of lead.
