@@ -286,3 +286,54 @@ copies:
 
 The two uncovered branches are the counter saturations of release 1.0
 (``ccm_indexer.sv``, lines 113 and 114), which need a line of 65,536 pixels.
+
+Case for the ``NODES_Y`` survivor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``nodes_y_14`` is a case of the project's own, written beside the locked cases
+by ``tests/extra_cases.py`` with the locked generator's helpers and model. It
+loads a grid of 2 x 12 x 2 nodes, writes ``GRID`` as ``0x00000E01`` and
+``CELL`` as ``0x000F0102``, which read back as ``0x00020C02`` and
+``0x000B0102``, and streams one frame of 4 x 28 pixels. Its last six rows lie
+past the last row cell of 12 nodes, so their 24 outputs depend on the
+saturation. Rows 12 and 13 would share banks and addresses with four nodes of
+luma planes 2 and 3, which the case also writes. A grid of 14 rows therefore
+reads defined words, and the generator checks that all 24 outputs would differ.
+
+``make nodes-y-case`` runs the case in the simulator on three copies of the
+RTL, each with the testbench of its release, and fails unless every outcome is
+the expected one. The mutant is ``tests/mutants/nodes_y_saturation.patch``,
+applied to a copy of the five-lane RTL. The twelve locked runs were also run on
+that copy, in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and runs
+     - Expected
+     - Result
+   * - Release 1.1, ``nodes_y_14``
+     - pass
+     - pass, 112 pixels, 0 errors, 2,337 cycles
+   * - ``ccm5``, ``nodes_y_14``
+     - pass
+     - pass, 112 pixels, 0 errors, 2,450 cycles
+   * - ``ccm5`` with the mutant, ``nodes_y_14``
+     - fail
+     - fails on the ``GRID`` read back (``0x00020E02``) and from pixel 88, the
+       first of row 22
+   * - ``ccm5`` with the mutant, the twelve locked runs
+     - pass
+     - 12 of 12 pass
+
+The target was seen to fail once with a RAM model that inverts one read bit
+(both copies without the mutant fail) and once with a patch that changes only a
+comment (the mutant run passes).
+
+The locked bench already has the twelve runs that the sign-off command allows,
+so only the release 1.2 levels run this case, as a second bench of the same top.
+A copy of the ``ccm5`` configuration with that bench, which is not committed,
+gave 29 of 30 mutants caught with ``--only design,bench,mutants,coverage``. The
+``NODES_Y`` mutant was caught by ``nodes_y_14``, and the ``commit_request``
+survivor remained. The sign-off command does not count a second bench at a
+release, so there the ``NODES_Y`` mutant still survives.
