@@ -1,0 +1,538 @@
+Release 1.2: power recovery
+===========================
+
+Release 1.2 lowers the power of ``ccm`` 1.1 and ``ccm5`` on the sustained
+workload, in a new layout of each that keeps the function, ports, outline and
+timing of its predecessor. This record holds the figures that every measure is
+judged against and the way they are taken.
+
+Method
+------
+
+Power is judged by sign-off's ``power`` check on the final layout. The timer
+reads the routed database with its TT parasitics, takes the toggle rate and
+duty of every pin from the simulation of the sustained workload on the final
+netlist, and writes the power of each instance to ``power/instances.tsv`` in
+the run folder, with the activity in ``activity/activity.tcl``. The block's
+total adds 3 mW for each SRAM macro, as the specification asks, to the kit's
+own view of the macros. Every SRAM figure rests on the kit's typical-only view
+and is an estimate, and the simulation has no cell delays, so glitches are
+left out.
+
+``scripts/power_by_unit.py`` splits that table. You give it each sign-off run
+folder with its name and lane count (``--run``) and, for the scan hops, the
+run's final netlist (``--netlist``). It prints the tables as reStructuredText
+and reports its progress on standard error. It stops with an error on a
+missing file, on any line of the three files that it cannot parse, on a pin
+that it needs and the activity lacks, and on a netlist whose cells differ from
+those of the power table (fill, decap and taps aside). It was seen to stop on
+a netlist with a stray character, on a pin whose direction it does not know,
+on a scan input wired to the output of a logic gate, on the other block's
+netlist and on an activity line that did not parse.
+
+The clock network is sorted by the toggle rate at each register's and clock
+gate's clock pin, each tree buffer's output and each macro's ``clk`` pin.
+``clk`` runs at 1 GHz, which is 2,000 M/s (million transitions per second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate at the pin
+     - Branch
+   * - 1,980 M/s or more
+     - every ``clk`` edge
+   * - 990 to 1,010 M/s
+     - every edge of the control clock, which is ``clk`` behind the
+       divider's clock gate
+   * - any other rate
+     - behind a clock gate
+
+Clock tree buffers are the instances named ``clkbuf*``, ``clkload*``,
+``macro_clock_buffer*`` and ``macro_feed_buffer*``, and the last two are
+shown apart as the macros' feed. Clock gates are the ``ICG*`` cells. When a
+netlist is given, the script also follows each register's clock pin back to
+the ``clk`` port and stops if a register below the full rate has no clock gate
+on that path. In both runs below, no register at the full rate had a gate on
+its path and every other register had one or two.
+
+The registers on every ``clk`` edge are grouped by their RTL name, taken
+without the synthesis suffix (``$_DFF_P_``, ``$_DFFE_PP_``, ``$_SDFF_PP0_``)
+and without any index in brackets, so that a group holds a register's bits in
+every lane and bank. A group's power is that of its whole instances (clock
+pin, data and leakage), and its share is taken of all registers on every
+``clk`` edge. The toggle rate is the mean over the group's ``D`` pins.
+
+For every scan flop (``SDF*`` cell), the script follows the net on its ``SI``
+pin back through cells with only the pins ``A`` and ``Y`` (buffers and
+inverters) to the flop output or ``scan_in`` port that drives it, and stops if
+it meets any other cell. The cells on a path that starts at a flop make up that
+scan hop. Hold buffers are the instances whose names begin with ``hold``,
+which the hold repair adds. A hold buffer on a hop drives only scan inputs
+when each of its loads is an ``SI`` pin or another such buffer. A new scan
+order can remove those, but not the hold buffers that also feed a functional
+path.
+
+Before
+------
+
+The figures before release 1.2 come from the clean-checkout sign-off run
+``signoff-5``: its ``signoff-eco`` run for ``ccm`` 1.1 and its ``ccm5`` run.
+They were made from the root of that clone with the script of this version::
+
+    python3 scripts/power_by_unit.py \
+      --run "ccm 1.1" build/signoff-eco 9 \
+      --netlist "ccm 1.1" build/eco/layout/ccm_final.v \
+      --run ccm5 build/ccm5/signoff-full 5 \
+      --netlist ccm5 build/ccm5/layout/ccm_final.v
+
+The totals, the split by kind and by unit and the lanes' pin rates are those
+of the run record "Derivative ccm5", section "Power on the workload", which
+explains them. The row of hold buffers is new, and its power is part of the
+logic row above it.
+
+.. list-table:: Power by kind of cell
+   :header-rows: 1
+
+   * - Kind of cell
+     - ccm 1.1
+     - ccm5
+   * - SRAM macros, the kit's view
+     - 22.56 mW (8)
+     - 22.72 mW (8)
+   * - SRAM macros, 3 mW each added by the specification
+     - 24.00 mW (8)
+     - 24.00 mW (8)
+   * - Registers
+     - 5.83 mW (10,159)
+     - 5.13 mW (7,527)
+   * - Clock tree buffers
+     - 3.17 mW (677)
+     - 2.69 mW (700)
+   * - Logic and repair buffers
+     - 2.64 mW (38,870)
+     - 3.95 mW (28,763)
+   * - Hold buffers, included in the row above
+     - 0.27 mW (3,990)
+     - 0.27 mW (4,443)
+   * - Clock gates
+     - 0.21 mW (190)
+     - 0.15 mW (138)
+   * - Total
+     - 58.41 mW
+     - 58.65 mW
+
+.. list-table:: Power by unit, without the SRAM macros
+   :header-rows: 1
+
+   * - Unit
+     - ccm 1.1
+     - ccm5
+   * - Banks
+     - 0.58 mW (3,094)
+     - 0.59 mW (3,096)
+   * - Lanes with a second phase
+     - none
+     - 5.59 mW (12,865)
+   * - Lanes with one phase
+     - 5.08 mW (27,143)
+     - 0.41 mW (3,133)
+   * - Matrix
+     - 1.06 mW (5,299)
+     - 0.72 mW (5,015)
+   * - Clock tree
+     - 3.17 mW (677)
+     - 2.69 mW (700)
+   * - Other
+     - 1.96 mW (13,683)
+     - 1.92 mW (12,319)
+
+.. list-table:: Mean toggle rate of the lanes' pins
+   :header-rows: 1
+
+   * - Pins
+     - ccm 1.1
+     - ccm5
+   * - Lanes with a second phase
+     - none
+     - 274.9 M/s
+   * - Lanes with a second phase, x interpolators
+     - none
+     - 242.7 M/s
+   * - Lanes with a second phase, y interpolators
+     - none
+     - 218.5 M/s
+   * - Lanes with one phase
+     - 143.6 M/s
+     - 114.5 M/s
+   * - Lanes with one phase, x interpolators
+     - 79.5 M/s
+     - 46.4 M/s
+   * - Lanes with one phase, y interpolators
+     - 40.5 M/s
+     - 27.4 M/s
+
+The macros take 46.6 mW (``ccm`` 1.1) and 46.7 mW (``ccm5``) of the total,
+24.0 mW of it the fixed 3 mW a macro. The clock pin of every macro toggles at
+2,000 M/s, on every ``clk`` edge, and the kit's view charges each edge whether
+the macro is enabled or not, so its 22.6 mW and 22.7 mW follow the clock. The
+16 tree buffers that feed the macros take another 0.21 mW.
+
+.. list-table:: Power by clock branch
+   :header-rows: 1
+
+   * - Branch
+     - ccm 1.1
+     - ccm5
+   * - Registers on every clk edge
+     - 0.44 mW (348)
+     - 0.66 mW (325)
+   * - Registers on every edge of the control clock
+     - 0.02 mW (22)
+     - 0.01 mW (22)
+   * - Registers behind a clock gate
+     - 5.38 mW (9,789)
+     - 4.45 mW (7,180)
+   * - Tree buffers at the full rate, to the macros
+     - 0.21 mW (16)
+     - 0.21 mW (16)
+   * - Tree buffers at the full rate, to registers and gates
+     - 0.70 mW (54)
+     - 0.84 mW (114)
+   * - Tree buffers on the control clock
+     - 0.05 mW (22)
+     - 0.06 mW (16)
+   * - Tree buffers behind a clock gate
+     - 2.21 mW (585)
+     - 1.58 mW (554)
+   * - Clock gates
+     - 0.21 mW (190)
+     - 0.15 mW (138)
+   * - SRAM macros, the kit's view, by the rate at their clock pins
+     - 22.56 mW (8), clock pins at 2,000 M/s
+     - 22.72 mW (8), clock pins at 2,000 M/s
+
+Outside the macros, the clock that switches on every ``clk`` edge takes
+1.56 mW in ``ccm`` 1.1 and 1.87 mW in ``ccm5``: the registers on every edge
+(0.44 mW and 0.66 mW), the tree buffers at the full rate (0.92 mW and
+1.05 mW, the macros' feed included) and the clock gates (0.21 mW and
+0.15 mW), whose clock pins are all at the full rate or on the control clock.
+Most of the tree is already behind a gate. The clock tree builder buffered
+each gated net below its gate, so 585 of the 677 tree buffers in ``ccm`` 1.1
+(2.21 mW) and 554 of the 700 in ``ccm5`` (1.58 mW) switch only when their
+gate is open. Their clock pins and those of the gated registers toggle at no
+more than 886 M/s in ``ccm`` 1.1 and 1,222 M/s in ``ccm5``. The control clock
+takes less than 0.1 mW in both.
+
+.. list-table:: Hold buffers on scan hops
+   :header-rows: 1
+
+   * - Buffers
+     - ccm 1.1
+     - ccm5
+   * - Scan hops from a flop
+     - 10,143
+     - 7,511
+   * - Scan hops from a flop through hold buffers
+     - 806
+     - 550
+   * - Hold buffers on scan hops
+     - 0.05 mW (1,076)
+     - 0.06 mW (746)
+   * - Hold buffers on scan hops that drive only scan inputs
+     - 0.05 mW (1,000)
+     - 0.06 mW (709)
+   * - Hold buffers between a scan input port and its first flop
+     - 0.02 mW (43)
+     - 0.02 mW (51)
+   * - Hold buffers elsewhere
+     - 0.20 mW (2,871)
+     - 0.18 mW (3,646)
+   * - Other buffers and inverters on scan hops
+     - 0.04 mW (430)
+     - 0.13 mW (340)
+
+The hold buffers on scan hops take 0.05 mW in ``ccm`` 1.1 (1,076 buffers on
+806 of the 10,143 hops) and 0.06 mW in ``ccm5`` (746 on 550 of the 7,511
+hops). Nearly all of them drive only scan inputs, so a new scan order can
+recover at most these figures. The hold buffers together take 0.27 mW in both
+blocks. The workload drives the ``scan_in`` ports at about 500 M/s, so the
+hold buffers behind them take 0.02 mW, which a chip that holds those ports
+steady would not see.
+
+.. list-table:: Registers on every clk edge in ccm 1.1, by name (25 of 49 groups)
+   :header-rows: 1
+   :widths: 46 10 14 14 16
+
+   * - Register group
+     - Registers
+     - Power
+     - Share of these registers' power
+     - Mean D toggle rate
+   * - ``g_lane.u_lane.pixel_valid``
+     - 90
+     - 0.104 mW
+     - 23.8%
+     - 0.2 M/s
+   * - ``core_reset``
+     - 23
+     - 0.029 mW
+     - 6.7%
+     - 0.1 M/s
+   * - ``u_queue.read_low``
+     - 20
+     - 0.027 mW
+     - 6.2%
+     - 44.0 M/s
+   * - ``u_queue.write_select``
+     - 20
+     - 0.027 mW
+     - 6.1%
+     - 44.0 M/s
+   * - ``u_queue.read_high``
+     - 20
+     - 0.027 mW
+     - 6.1%
+     - 44.0 M/s
+   * - ``u_indexer.next_column``
+     - 16
+     - 0.022 mW
+     - 4.9%
+     - 54.1 M/s
+   * - ``u_indexer.next_row``
+     - 16
+     - 0.020 mW
+     - 4.6%
+     - 0.9 M/s
+   * - ``g_line.valid``
+     - 14
+     - 0.016 mW
+     - 3.7%
+     - 0.2 M/s
+   * - ``u_matrix.white_level``
+     - 12
+     - 0.016 mW
+     - 3.6%
+     - 0.1 M/s
+   * - ``control_reset``
+     - 10
+     - 0.013 mW
+     - 2.9%
+     - 0.1 M/s
+   * - ``u_indexer.send_valid``
+     - 9
+     - 0.010 mW
+     - 2.4%
+     - 0.2 M/s
+   * - ``g_bank.u_addr.ram_we``
+     - 8
+     - 0.010 mW
+     - 2.3%
+     - 3.6 M/s
+   * - ``g_bank.u_addr.ram_ce``
+     - 8
+     - 0.009 mW
+     - 2.1%
+     - 3.8 M/s
+   * - ``g_bank.u_addr.read_valid``
+     - 8
+     - 0.009 mW
+     - 2.1%
+     - 0.2 M/s
+   * - ``g_bank.u_bank.read_ready``
+     - 8
+     - 0.009 mW
+     - 2.1%
+     - 0.2 M/s
+   * - ``u_indexer.stage_shift_z``
+     - 7
+     - 0.009 mW
+     - 2.0%
+     - 0.0 M/s
+   * - ``u_queue.count``
+     - 5
+     - 0.006 mW
+     - 1.4%
+     - 0.0 M/s
+   * - ``u_queue.credits``
+     - 5
+     - 0.006 mW
+     - 1.4%
+     - 1.6 M/s
+   * - ``u_clock_div.phase``
+     - 1
+     - 0.006 mW
+     - 1.4%
+     - 998.5 M/s
+   * - ``u_clock_div.phase_copy``
+     - 1
+     - 0.005 mW
+     - 1.2%
+     - 998.5 M/s
+   * - ``control_delay_n``
+     - 4
+     - 0.005 mW
+     - 1.2%
+     - 0.1 M/s
+   * - ``u_indexer.range_z``
+     - 4
+     - 0.005 mW
+     - 1.2%
+     - 0.1 M/s
+   * - ``u_indexer.stage_last_y``
+     - 4
+     - 0.005 mW
+     - 1.1%
+     - 0.1 M/s
+   * - ``u_indexer.stage_last_x``
+     - 4
+     - 0.005 mW
+     - 1.1%
+     - 0.2 M/s
+   * - ``u_indexer.stage_last_z``
+     - 4
+     - 0.005 mW
+     - 1.1%
+     - 0.1 M/s
+
+.. list-table:: Registers on every clk edge in ccm5, by name (25 of 50 groups)
+   :header-rows: 1
+   :widths: 46 10 14 14 16
+
+   * - Register group
+     - Registers
+     - Power
+     - Share of these registers' power
+     - Mean D toggle rate
+   * - ``g_lane.u_lane.phase_second``
+     - 48
+     - 0.149 mW
+     - 22.6%
+     - 610.9 M/s
+   * - ``g_lane.u_lane.pixel_valid``
+     - 55
+     - 0.139 mW
+     - 21.0%
+     - 610.9 M/s
+   * - ``g_line.valid``
+     - 15
+     - 0.036 mW
+     - 5.4%
+     - 610.9 M/s
+   * - ``core_reset``
+     - 19
+     - 0.024 mW
+     - 3.6%
+     - 0.1 M/s
+   * - ``g_bank.u_addr.ram_ce``
+     - 8
+     - 0.021 mW
+     - 3.2%
+     - 613.4 M/s
+   * - ``u_indexer.next_column``
+     - 16
+     - 0.021 mW
+     - 3.2%
+     - 37.6 M/s
+   * - ``g_bank.u_bank.read_ready``
+     - 8
+     - 0.020 mW
+     - 3.0%
+     - 610.9 M/s
+   * - ``u_indexer.next_row``
+     - 16
+     - 0.020 mW
+     - 3.0%
+     - 0.6 M/s
+   * - ``g_bank.u_addr.read_valid``
+     - 8
+     - 0.019 mW
+     - 2.8%
+     - 610.9 M/s
+   * - ``u_queue.read_low``
+     - 11
+     - 0.017 mW
+     - 2.6%
+     - 55.5 M/s
+   * - ``u_queue.read_high``
+     - 11
+     - 0.017 mW
+     - 2.6%
+     - 55.5 M/s
+   * - ``u_matrix.white_level``
+     - 12
+     - 0.015 mW
+     - 2.3%
+     - 0.1 M/s
+   * - ``u_queue.write_select``
+     - 11
+     - 0.015 mW
+     - 2.2%
+     - 55.5 M/s
+   * - ``control_reset``
+     - 10
+     - 0.013 mW
+     - 1.9%
+     - 0.1 M/s
+   * - ``u_indexer.send_valid``
+     - 5
+     - 0.012 mW
+     - 1.7%
+     - 610.9 M/s
+   * - ``g_bank.u_addr.ram_we``
+     - 8
+     - 0.010 mW
+     - 1.5%
+     - 2.5 M/s
+   * - ``u_indexer.channel_valid``
+     - 4
+     - 0.010 mW
+     - 1.5%
+     - 610.9 M/s
+   * - ``u_indexer.stage_shift_z``
+     - 7
+     - 0.009 mW
+     - 1.3%
+     - 0.0 M/s
+   * - ``u_queue.count``
+     - 4
+     - 0.006 mW
+     - 0.9%
+     - 152.7 M/s
+   * - ``u_clock_div.phase_copy``
+     - 1
+     - 0.006 mW
+     - 0.9%
+     - 999.0 M/s
+   * - ``u_queue.shown_low``
+     - 1
+     - 0.006 mW
+     - 0.8%
+     - 610.9 M/s
+   * - ``u_queue.shown_high``
+     - 1
+     - 0.005 mW
+     - 0.8%
+     - 610.9 M/s
+   * - ``u_indexer.range_z``
+     - 4
+     - 0.005 mW
+     - 0.8%
+     - 0.0 M/s
+   * - ``control_delay_n``
+     - 4
+     - 0.005 mW
+     - 0.8%
+     - 0.1 M/s
+   * - ``u_queue.credits``
+     - 4
+     - 0.005 mW
+     - 0.7%
+     - 0.7 M/s
+
+The registers on every ``clk`` edge take 0.44 mW in ``ccm`` 1.1 and 0.66 mW
+in ``ccm5``, which bounds what gating them can recover. In ``ccm`` 1.1 the
+largest group is the lanes' ``pixel_valid`` (90 registers, 0.10 mW), whose
+data pins barely move (0.2 M/s), followed by the core reset copies and the
+output queue's pointers. In ``ccm5`` the lanes' ``phase_second`` and
+``pixel_valid`` take 0.29 mW together, and their data pins toggle at 611 M/s
+on average.
