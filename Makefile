@@ -25,6 +25,7 @@ include tools/mutant_proof.mk
 include tools/abstract_route.mk
 include tools/lp.mk
 include tools/nodes_y_case.mk
+include tools/placed_power.mk
 
 # Check the reference model against hand-worked values
 model-test:
