@@ -55,13 +55,15 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [power]
 workload = "test=workload"
 
-# Own case beside the locked ones, which fill the twelve runs of the bench
-# It writes NODES_Y = 14, the one value whose saturation a mutant of its compare bit left unseen in ccm5.
+# Own cases beside the locked ones, which fill the twelve runs of the bench
+# nodes_y_14 writes NODES_Y = 14, the one value whose saturation a mutant of its compare bit left unseen in ccm5.
+# commit_in_cell commits corners of the cell that a stream stays in, and narrow_cells moves between cells one
+# pixel wide, so that the read reuse must read again after a write and on any new address.
 [[extra_bench]]
 top = "ccm_tb"
 files = ["$build/src/tests/tb/ccm_tb.sv"]
 defines = ["CCM_CASES=\"tests/cases/\""]
-plusargs = ["+test=nodes_y_14"]
+plusargs = ["+test=nodes_y_14", "+test=commit_in_cell", "+test=narrow_cells"]
 
 # Inputs that the register map does not use
 [[allow]]

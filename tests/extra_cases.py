@@ -27,6 +27,35 @@ class Case(g.Case):
         return path, len(records)
 
 
+def frame_cells(entries, config):
+    """Cell (i, j, k) of each pixel of one frame."""
+    position = m.Position()
+    previous_last = False
+    cells = []
+    for word, tuser, tlast, *_ in entries:
+        x, y = position.advance(tuser, previous_last)
+        previous_last = tlast
+        red, green, blue = m.unpack_pixel(word)
+        i, _ = m.cell_fraction(x, config.shifts[0], config.nodes[0])
+        j, _ = m.cell_fraction(y, config.shifts[1], config.nodes[1])
+        k, _ = m.cell_fraction(m.luma(red, green, blue), config.shifts[2], config.nodes[2])
+        cells.append((i, j, k))
+    return cells
+
+
+def corners(cell):
+    i, j, k = cell
+    return [(i + (d & 1), j + ((d >> 1) & 1), k + (d >> 2)) for d in range(8)]
+
+
+def bank_addresses(cell):
+    """Address that each bank reads for a cell."""
+    addresses = [None] * 8
+    for node in corners(cell):
+        addresses[m.bank(*node)] = m.address(*node)
+    return addresses
+
+
 def case_nodes_y_14(seed):
     case = Case("nodes_y_14", seed)
     rng = case.rng
@@ -69,8 +98,124 @@ def case_nodes_y_14(seed):
     return case
 
 
+def case_commit_in_cell(seed):
+    case = Case("commit_in_cell", seed)
+    rng = case.rng
+    nodes, shifts = (2, 2, 4), (6, 3, 10)
+    g.small_grid(case, nodes, shifts)
+    config = case.registers.config()
+    width, height = 1 << shifts[0], 1 << shifts[1]
+    cell = (0, 0, 1)
+
+    # Pick two corners of the cell in different banks
+    first_node, second_node = (1, 0, 2), (0, 1, 1)
+    assert first_node in corners(cell) and second_node in corners(cell)
+    assert m.bank(*first_node) != m.bank(*second_node)
+
+    # Stream one frame whose pixels all fall in the cell, luma kept off the cell edges
+    low = cell[2] << shifts[2]
+    high = (cell[2] + 1) << shifts[2]
+    first_tag, (addr, data), first_after = g.tracked_commit(case, *first_node, g.extreme_coefficients(rng))
+    frame = case.frame(width, height, lambda x, y: g.pixel_for_luma(rng, rng.randrange(low + 16, high - 16), floor=400),
+                       tag=first_tag, alternative=first_after)
+    entries = case.pixels[frame[0]:frame[1]]
+    assert set(frame_cells(entries, config)) == {cell}, "commit_in_cell: pixels outside the cell"
+
+    # Commit the first corner a quarter into the frame
+    first_commit = frame[0] + width * height // 4
+    split = frame[0] + width * height // 2
+    second_commit = split + width * height // 8
+    case.release(frame[1])
+    case.action(g.WAIT_IN, first_commit)
+    case.write(addr, data, flags=g.POSTED | g.TRACKED, tag=first_tag)
+    case.action(g.RESP_WAIT)
+
+    # Stage and commit the second corner while the stream goes on
+    second_tag, (addr, data), second_after = g.tracked_commit(case, *second_node, g.extreme_coefficients(rng))
+    case.action(g.WAIT_IN, second_commit)
+    case.write(addr, data, flags=g.POSTED | g.TRACKED, tag=second_tag)
+    case.action(g.RESP_WAIT)
+    case.action(g.WAIT_OUT, frame[1])
+
+    # Judge the second half against the second commit, with the first one in both outcomes.
+    # The split lies a quarter frame after the first commit, so its response is long past.
+    pixels = [(word, tuser, tlast) for word, tuser, tlast, *_ in entries]
+    before = m.process_stream(pixels, [config], first_after[1])
+    after = m.process_stream(pixels, [config], second_after[1])
+    for n in range(split, frame[1]):
+        word, tuser, tlast, start, _, _, _ = case.pixels[n]
+        offset = n - frame[0]
+        case.pixels[n] = (word, tuser, tlast, start, second_tag, before[offset][0], after[offset][0])
+
+    # Check that most pixels after each commit show the new node
+    for name, first, end in (("first", first_commit, split), ("second", second_commit, frame[1])):
+        differing = sum(entry[5] != entry[6] for entry in case.pixels[first:end])
+        assert differing >= (end - first) * 3 // 4, "commit_in_cell: %d pixels show the %s commit" % (differing, name)
+        print("commit_in_cell: %d of %d pixels after the %s commit use its node" % (differing, end - first, name))
+    return case
+
+
+def boundary_pixels(rng, width, boundary, crossings, count):
+    """Lumas just above a luma cell boundary, with a few pixels just below it."""
+    below = set(rng.sample(range(count), crossings))
+    table = {}
+
+    def source(x, y):
+        if (x, y) not in table:
+            step = rng.randrange(8, boundary // 2)
+            target = boundary - step if y * width + x in below else boundary + step
+            table[(x, y)] = g.pixel_for_luma(rng, target, floor=200)
+        return table[(x, y)]
+    return source
+
+
+def case_narrow_cells(seed):
+    case = Case("narrow_cells", seed)
+    rng = case.rng
+    nodes = (4, 4, 3)
+    settings = [((0, 1, 10), 4, 10), ((0, 0, 9), 3, 8)]
+    g.small_grid(case, nodes, settings[0][0])
+
+    # Stream two frames back to back, with CELL written during the first
+    frames = []
+    configs = []
+    total = sum(width * height for _, width, height in settings)
+    for n, (shifts, width, height) in enumerate(settings):
+        if n:
+            case.action(g.WAIT_IN, frames[0][0] + 8)
+            case.write(m.CELL, m.Config(1, nodes, shifts).cell_word(), flags=0)
+        configs.append(case.registers.config())
+        assert configs[-1].shifts == shifts
+        source = boundary_pixels(rng, width, 1 << shifts[2], 4, width * height)
+        frames.append(case.frame(width, height, source))
+        if n == 0:
+            case.release(frames[0][0] + total)
+    case.action(g.WAIT_OUT, frames[-1][1])
+
+    # Count the pixels in which some banks keep their address and others change it
+    cells = []
+    for (first, end), config in zip(frames, configs):
+        cells += frame_cells(case.pixels[first:end], config)
+    mixed = 0
+    low_bit = 0
+    luma_changes = 0
+    for previous, current in zip(cells, cells[1:]):
+        old, new = bank_addresses(previous), bank_addresses(current)
+        kept = sum(a == b for a, b in zip(old, new))
+        mixed += 0 < kept < 8
+        low_bit += any(a ^ b == 1 for a, b in zip(old, new))
+        luma_changes += previous[2] != current[2]
+    print("narrow_cells: %d pixels, %d with some banks keeping their address, %d with an address change "
+          "in bit 0 alone, %d luma cell changes" % (len(cells), mixed, low_bit, luma_changes))
+    assert mixed >= len(cells) // 2 and low_bit >= len(cells) // 4 and luma_changes >= 8, \
+        "narrow_cells: too few address changes"
+    return case
+
+
 CASES = [
     case_nodes_y_14,
+    case_commit_in_cell,
+    case_narrow_cells,
 ]
 
 
