@@ -32,7 +32,7 @@ $(2)_VIEW_ENV := BUILD=$$($(2)_BUILD) LAYOUT_DIR=$$($(2)_LAYOUT) ROUTE_THREADS=$
 $(2)_MAKE := $$(MAKE) --no-print-directory BUILD=$$($(2)_BUILD) SYNTH_LIST=$$($(2)_LIST) CHECKS_LIST=$$($(2)_LIST) \
   SIGNOFF_CONFIG=$(6) LAYOUT_OUTLINE="$(5)"
 
-.PHONY: $(1)-source $(1)-synth $(1)-layout $(1)-final $(1)-gds $(1)-views $(1)-ci $(1)-signoff $(1)-fanout \
+.PHONY: $(1)-source $(1)-synth $(1)-layout $(1)-final $(1)-gds $(1)-views $(1)-ci $(1)-early $(1)-signoff $(1)-fanout \
   $(1)-equivalence $(1)-handoff $(1)-abstract-check $(1)-views-update $(1)-port-timing $(1)-picture
 
 # Copy the frozen sources and apply the predecessor's patches and the power set, writing only changed files
@@ -61,6 +61,10 @@ $(1)-equivalence: $(1)-synth
 # Judge the lock, the design description, the testbench, its mutants and its coverage
 $(1)-ci: $(1)-source
 	signoff run $(6) --only lock,design,bench,mutants,coverage -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff-$(1)-ci
+
+# Judge the constraints on the synthesized netlist, before any layout
+$(1)-early: $(1)-synth
+	signoff run $(6) --early $$($(2)_BUILD)/synth/ccm.v -j $$(SIGNOFF_JOBS) --out $$(BUILD)/signoff-$(1)-early
 
 # The slow session writes the abstract and copies the constraints; the fast one follows it
 $$($(2)_VIEW_DIR)/$(4)_ss.lib $$($(2)_VIEW_DIR)/$(4)_ss.spef $$($(2)_VIEW_DIR)/$(4).lef $$($(2)_VIEW_DIR)/$(4).v \
