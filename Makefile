@@ -26,6 +26,7 @@ include tools/abstract_route.mk
 include tools/lp.mk
 include tools/nodes_y_case.mk
 include tools/placed_power.mk
+include tools/reuse_cases.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -45,13 +46,16 @@ early: $(LAYOUT_DIR)/7_placed.odb
 
 # Run every CI step and count the results
 ci:
-	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci synth layout equivalence early \
-	  abstract-route abstract-route-closed
+	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci ccm-lp-ci ccm5-lp-ci synth layout equivalence \
+	  early ccm-lp-early ccm5-lp-early abstract-route abstract-route-closed
 
-# Sign off release 1.0, the release 1.1 ECO built on it and the derivative ccm5, each with the project's own scripts
+# Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5 and release 1.2 of both blocks, each
+# with the project's own scripts
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-ccm || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory ccm5-signoff || status=1; \
+	$(MAKE) --no-print-directory ccm-lp-signoff || status=1; \
+	$(MAKE) --no-print-directory ccm5-lp-signoff || status=1; \
 	exit $$status

@@ -337,3 +337,81 @@ gave 29 of 30 mutants caught with ``--only design,bench,mutants,coverage``. The
 ``NODES_Y`` mutant was caught by ``nodes_y_14``, and the ``commit_request``
 survivor remained. The sign-off command does not count a second bench at a
 release, so there the ``NODES_Y`` mutant still survives.
+
+Cases for the read reuse of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 a bank skips its macro read when the word that a pixel needs is
+the one its read register already holds. The address register keeps the last
+address, and ``last_read`` marks it as a pixel's read. A write or a reset clears
+``last_read``. Two cases of the project's own, written by
+``tests/extra_cases.py`` beside ``nodes_y_14``, aim at the two ways in which
+this can go wrong.
+
+``commit_in_cell`` loads a grid of 2 x 2 x 4 nodes and streams one frame of
+64 x 8 pixels that all fall in cell (0, 0, 1), so no bank changes its address
+during the frame. A quarter into the frame it commits corner (1, 0, 2) with
+extreme coefficients, and five eighths into it corner (0, 1, 1), which lies in
+another bank. Each commit must make the next pixel read the macro again. The
+first node changes 126 of the 128 pixels from its commit to the middle of the
+frame, and the second changes all 192 pixels after its commit.
+
+``narrow_cells`` loads a grid of 4 x 4 x 3 nodes with column cells one pixel
+wide and streams two frames back to back, 4 x 10 pixels and then 3 x 8. A
+``CELL`` write during the first frame makes the rows of the second frame one
+pixel high as well and halves the luma cells. Most lumas lie above the first
+luma cell boundary and four in each frame below it. Of the 64 pixels, 38 leave
+some banks on their address while others move, 52 move some bank to an address
+that differs in bit 0 alone, and 14 cross into another luma cell. The reuse must
+therefore compare every address bit.
+
+You run both cases with ``make reuse-cases``. It runs each case in the simulator
+on the nine-lane and five-lane copies of release 1.2, each with the testbench of
+its release. It then applies each fault to a copy of the nine-lane RTL and runs
+the case that is meant to catch it. The faults are
+``tests/mutants/reuse_write_clear.patch``, in which a write no longer clears
+``last_read``, and ``tests/mutants/reuse_address_bit.patch``, in which the
+compare leaves out address bit 0. Note that the simulator exits 0 on a failed
+run, so each log is judged by its summary. A faulty copy must reach the summary
+and report a wrong pixel, and the target fails unless every outcome is the
+expected one. The target took 8 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and case
+     - Expected
+     - Result
+   * - Release 1.2, nine lanes, ``commit_in_cell``
+     - pass
+     - pass, 512 pixels, 0 errors, 1,231 cycles
+   * - Release 1.2, nine lanes, ``narrow_cells``
+     - pass
+     - pass, 64 pixels, 0 errors, 1,973 cycles
+   * - Release 1.2, five lanes, ``commit_in_cell``
+     - pass
+     - pass, 512 pixels, 0 errors, 1,746 cycles
+   * - Release 1.2, five lanes, ``narrow_cells``
+     - pass
+     - pass, 64 pixels, 0 errors, 2,038 cycles
+   * - Nine lanes with the write fault, ``commit_in_cell``
+     - fail
+     - fails from pixel 138, the first accepted after the first commit's write
+       response, with the old node
+   * - Nine lanes with the address fault, ``narrow_cells``
+     - fail
+     - fails from pixel 2, and 8 of the first 16 pixels are wrong when the
+       testbench stops
+
+Of the two cases, each fault is caught by its own one alone. On the faulty
+copies, ``narrow_cells`` passes with the write fault and ``commit_in_cell`` with
+the address fault. The twelve locked runs, made by hand in the simulator on the
+faulty copies, catch both faults as well. ``gaps``, ``control_reset`` and
+``commit_in_frame`` fail with the write fault, and every run but ``registers``
+fails with the address fault. ``ccm_bank_addr.sv`` is the same file in both
+copies, so the faults were run at nine lanes only. The target runs the cases in
+the simulator only, not in Verilator. They also form the second bench of the
+release 1.2 sign-off configurations, beside ``nodes_y_14``.
+
+The target was seen to fail once, with a write fault patch that changes only a
+comment, where ``commit_in_cell`` passes on the copy.
