@@ -40,7 +40,7 @@ def statements(text):
 
 
 def read_macro(path):
-    """Header statements, pins in order and obstruction layers of the one macro of an abstract."""
+    """Header statements, pins in order, obstruction layers and obstruction shapes of the one macro of an abstract."""
     with open(path) as stream:
         text = re.sub(r"#[^\n]*", "", stream.read())
     macros = re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
@@ -50,6 +50,7 @@ def read_macro(path):
     header = {}
     pins = []
     obstruction_layers = []
+    obstruction_shapes = {}
     pin = None
     in_obstruction = False
     for statement in statements(body):
@@ -67,6 +68,11 @@ def read_macro(path):
                 in_obstruction = False
             elif keyword == "LAYER":
                 obstruction_layers.append(statement[1])
+                obstruction_shapes.setdefault(statement[1], [])
+            elif obstruction_layers:
+                obstruction_shapes[obstruction_layers[-1]].append([normal(word) for word in statement])
+            else:
+                raise CompareError(f"obstruction shape before any layer in macro {name} of {path}")
         elif keyword == "PIN" and len(statement) == 2:
             pin = (statement[1], [])
         elif statement == ["OBS"]:
@@ -80,13 +86,15 @@ def read_macro(path):
     if pin is not None or in_obstruction:
         raise CompareError(f"macro {name} of {path} ends inside a pin or its obstructions")
     header.setdefault("ORIGIN", ["0", "0"])
-    return name, header, pins, obstruction_layers
+    return name, header, pins, obstruction_layers, obstruction_shapes
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the outline and every pin of two abstracts")
     parser.add_argument("reference", help="abstract LEF that the other must match, such as the released one")
     parser.add_argument("candidate", help="abstract LEF to compare with it")
+    parser.add_argument("--obstructions", nargs="+", default=[], metavar="LAYER",
+                        help="layers whose obstruction shapes must be equal too; the others are counted only")
     args = parser.parse_args()
 
     try:
@@ -144,15 +152,34 @@ def main():
         else:
             differences.append(f"pin {name}: {len(old_statements)} statements against {len(new_statements)}")
     print(f"compare_lef: {same} pins equal in direction, use, layers and shapes")
-    print(f"compare_lef: obstructions on {' '.join(reference[3]) or 'no layer'} in the reference, "
-          f"on {' '.join(candidate[3]) or 'no layer'} in the candidate (not compared)")
+    if not args.obstructions:
+        print(f"compare_lef: obstructions on {' '.join(reference[3]) or 'no layer'} in the reference, "
+              f"on {' '.join(candidate[3]) or 'no layer'} in the candidate (not compared)")
+    old_shapes, new_shapes = reference[4], candidate[4]
+    for layer in args.obstructions:
+        if layer not in old_shapes or layer not in new_shapes:
+            differences.append(f"no obstruction on {layer} in the {'reference' if layer not in old_shapes else 'candidate'}")
+        elif old_shapes[layer] == new_shapes[layer]:
+            print(f"compare_lef: obstructions on {layer}: {len(old_shapes[layer])} shapes, same")
+        else:
+            differences.append(f"obstructions on {layer}: {len(old_shapes[layer])} shapes against "
+                               f"{len(new_shapes[layer])}, not the same")
+    if args.obstructions:
+        for layer in sorted(set(old_shapes) | set(new_shapes)):
+            if layer in args.obstructions:
+                continue
+            old, new = old_shapes.get(layer, []), new_shapes.get(layer, [])
+            verdict = "same" if old == new else "differ"
+            print(f"compare_lef: obstructions on {layer}: {len(old)} against {len(new)} shapes, {verdict} "
+                  f"(not compared)")
 
     if differences:
         for line in differences[:40]:
             print(f"compare_lef: differs: {line}")
         print(f"compare_lef: FAIL {len(differences)} differences")
         return 1
-    print(f"compare_lef: PASS outline, and all {same} pins equal and in the same order")
+    layers = f", and the obstructions on {' '.join(args.obstructions)}" if args.obstructions else ""
+    print(f"compare_lef: PASS outline, and all {same} pins equal and in the same order{layers}")
     return 0
 
 
