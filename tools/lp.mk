@@ -89,12 +89,16 @@ $$($(2)_LAYOUT)/$(4)_handoff.gds: scripts/merge_gds.py $$($(2)_LAYOUT)/ccm_final
 	@grep -v "^Warning" $$($(2)_LAYOUT)/logs/merge_gds_handoff.log
 
 # Hold the abstract to its obstructions and to the predecessor's, and the hand-off GDS to the signed-off one
+# The implant layers' obstructions follow where the LVT and SLVT cells stand, so a new layout changes them: the
+# byte comparison shows how many lines differ, and the outline, pins and metal obstructions must be equal.
 $(1)-abstract-check: $(1)-gds $$($(2)_VIEW_DIR)/$(4).lef $$($(2)_LAYOUT)/$(4)_handoff.gds
 	status=0; \
 	$$(PYTHON) scripts/check_abstract.py --lef $$($(2)_VIEW_DIR)/$(4).lef --def $$($(2)_LAYOUT)/ccm_final.def \
 	  --tech-lef $$(TECH_LEF) --bands 8 --cell $(4) || status=1; \
-	cmp $(8) $$($(2)_VIEW_DIR)/$(4).lef && echo "$(1) abstract: equal to $(8)" || \
-	  { echo "$(1) abstract: differs from $(8)"; status=1; }; \
+	cmp -s $(8) $$($(2)_VIEW_DIR)/$(4).lef && echo "$(1) abstract: equal byte for byte to $(8)" || \
+	  echo "$(1) abstract: $$$$(diff $(8) $$($(2)_VIEW_DIR)/$(4).lef | grep -c '^[<>]') lines differ from $(8)"; \
+	$$(PYTHON) scripts/compare_lef.py $(8) $$($(2)_VIEW_DIR)/$(4).lef --obstructions M1 M2 M3 M4 M5 M6 M7 M8 \
+	  || status=1; \
 	$$(PYTHON_EXE) scripts/compare_gds.py $$($(2)_LAYOUT)/ccm.gds ccm $$($(2)_LAYOUT)/$(4)_handoff.gds $(4) || status=1; \
 	exit $$$$status
 
