@@ -1,4 +1,4 @@
-# Cases commit_in_cell and narrow_cells against faults of the release 1.2 read reuse
+# Cases commit_in_cell, narrow_cells and reset_in_read against faults of the release 1.2 read reuse
 
 # Include after tools/lp.mk, whose copies the runs take, and after tools/nodes_y_case.mk, whose model and file
 # lists they share
@@ -12,14 +12,15 @@ endif
 REUSE_DIR := $(BUILD)/reuse_cases
 REUSE_WRITE_CLEAR_PATCH := tests/mutants/reuse_write_clear.patch
 REUSE_ADDRESS_BIT_PATCH := tests/mutants/reuse_address_bit.patch
-REUSE_CASES := tests/cases/commit_in_cell.hex tests/cases/narrow_cells.hex
+REUSE_RESET_VALUE_PATCH := tests/mutants/reuse_reset_value.patch
+REUSE_CASES := tests/cases/commit_in_cell.hex tests/cases/narrow_cells.hex tests/cases/reset_in_read.hex
 
 .PHONY: reuse-cases
 
-# Copy the nine-lane 1.2 RTL and apply one fault, refusing fuzz and offsets
-# 1: copy, 2: patch
+# Copy the RTL of one 1.2 copy and apply one fault, refusing fuzz and offsets
+# 1: faulty copy, 2: patch, 3: source copy
 define reuse_mutant
-rm -rf $(REUSE_DIR)/$(1) && mkdir -p $(REUSE_DIR)/$(1) && cp -r $(CCM_LP_SRC)/rtl $(REUSE_DIR)/$(1)/ \
+rm -rf $(REUSE_DIR)/$(1) && mkdir -p $(REUSE_DIR)/$(1) && cp -r $(3)/rtl $(REUSE_DIR)/$(1)/ \
   && patch -p1 --batch --forward -F 0 -d $(REUSE_DIR)/$(1) -i $(abspath $(2)) > $(REUSE_DIR)/$(1).patch.log \
   && ! grep -q offset $(REUSE_DIR)/$(1).patch.log || { cat $(REUSE_DIR)/$(1).patch.log; exit 1; }
 endef
@@ -60,14 +61,18 @@ else \
 fi
 endef
 
-reuse-cases: $(CCM_LP_LIST) $(CCM5_LP_LIST) $(REUSE_CASES) $(REUSE_WRITE_CLEAR_PATCH) $(REUSE_ADDRESS_BIT_PATCH)
+reuse-cases: $(CCM_LP_LIST) $(CCM5_LP_LIST) $(REUSE_CASES) $(REUSE_WRITE_CLEAR_PATCH) $(REUSE_ADDRESS_BIT_PATCH) \
+  $(REUSE_RESET_VALUE_PATCH)
 	@mkdir -p $(REUSE_DIR)
 
-# Build one faulty copy for each case
-	@$(call reuse_mutant,write_clear,$(REUSE_WRITE_CLEAR_PATCH))
-	@$(call reuse_mutant,address_bit,$(REUSE_ADDRESS_BIT_PATCH))
+# Build the faulty copies, the reset value fault at both lane counts because the reset cuts a read at other
+# phases there
+	@$(call reuse_mutant,write_clear,$(REUSE_WRITE_CLEAR_PATCH),$(CCM_LP_SRC))
+	@$(call reuse_mutant,address_bit,$(REUSE_ADDRESS_BIT_PATCH),$(CCM_LP_SRC))
+	@$(call reuse_mutant,reset_value_nine_lanes,$(REUSE_RESET_VALUE_PATCH),$(CCM_LP_SRC))
+	@$(call reuse_mutant,reset_value_five_lanes,$(REUSE_RESET_VALUE_PATCH),$(CCM5_LP_SRC))
 
-# Run both cases on both 1.2 copies and each fault's case on its copy, and judge every run
+# Run every case on both 1.2 copies and each fault's case on its copies, and judge every run
 	@status=0; \
 	$(call reuse_sim,nine_lanes_commit_in_cell,commit_in_cell,pass,$(CCM_LP_RTL),$(CCM_LP_SRC)/tests/tb/ccm_tb.sv); \
 	$(call reuse_expect_pass,nine_lanes_commit_in_cell,commit_in_cell); \
@@ -77,9 +82,17 @@ reuse-cases: $(CCM_LP_LIST) $(CCM5_LP_LIST) $(REUSE_CASES) $(REUSE_WRITE_CLEAR_P
 	$(call reuse_expect_pass,five_lanes_commit_in_cell,commit_in_cell); \
 	$(call reuse_sim,five_lanes_narrow_cells,narrow_cells,pass,$(CCM5_LP_RTL),$(CCM5_LP_SRC)/tests/tb/ccm_tb.sv); \
 	$(call reuse_expect_pass,five_lanes_narrow_cells,narrow_cells); \
+	$(call reuse_sim,nine_lanes_reset_in_read,reset_in_read,pass,$(CCM_LP_RTL),$(CCM_LP_SRC)/tests/tb/ccm_tb.sv); \
+	$(call reuse_expect_pass,nine_lanes_reset_in_read,reset_in_read); \
+	$(call reuse_sim,five_lanes_reset_in_read,reset_in_read,pass,$(CCM5_LP_RTL),$(CCM5_LP_SRC)/tests/tb/ccm_tb.sv); \
+	$(call reuse_expect_pass,five_lanes_reset_in_read,reset_in_read); \
 	$(call reuse_sim,write_clear_commit_in_cell,commit_in_cell,fail,$(addprefix $(REUSE_DIR)/write_clear/,$(NODES_Y_RTL)),$(CCM_LP_SRC)/tests/tb/ccm_tb.sv); \
 	$(call reuse_expect_fail,write_clear_commit_in_cell,commit_in_cell); \
 	$(call reuse_sim,address_bit_narrow_cells,narrow_cells,fail,$(addprefix $(REUSE_DIR)/address_bit/,$(NODES_Y_RTL)),$(CCM_LP_SRC)/tests/tb/ccm_tb.sv); \
 	$(call reuse_expect_fail,address_bit_narrow_cells,narrow_cells); \
+	$(call reuse_sim,reset_value_nine_lanes,reset_in_read,fail,$(addprefix $(REUSE_DIR)/reset_value_nine_lanes/,$(NODES_Y_RTL)),$(CCM_LP_SRC)/tests/tb/ccm_tb.sv); \
+	$(call reuse_expect_fail,reset_value_nine_lanes,reset_in_read); \
+	$(call reuse_sim,reset_value_five_lanes,reset_in_read,fail,$(addprefix $(REUSE_DIR)/reset_value_five_lanes/,$(NODES_Y_RTL)),$(CCM5_LP_SRC)/tests/tb/ccm_tb.sv); \
+	$(call reuse_expect_fail,reset_value_five_lanes,reset_in_read); \
 	if [ $$status -eq 0 ]; then echo "reuse cases: every expectation met"; else echo "reuse cases: FAIL"; fi; \
 	exit $$status
