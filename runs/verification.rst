@@ -344,8 +344,8 @@ Cases for the read reuse of release 1.2
 In release 1.2 a bank skips its macro read when the word that a pixel needs is
 the one its read register already holds. The address register keeps the last
 address, and ``last_read`` marks it as a pixel's read. A write or a reset clears
-``last_read``. Two cases of the project's own, written by
-``tests/extra_cases.py`` beside ``nodes_y_14``, aim at the two ways in which
+``last_read``. Three cases of the project's own, written by
+``tests/extra_cases.py`` beside ``nodes_y_14``, aim at the three ways in which
 this can go wrong.
 
 ``commit_in_cell`` loads a grid of 2 x 2 x 4 nodes and streams one frame of
@@ -365,16 +365,42 @@ some banks on their address while others move, 52 move some bank to an address
 that differs in bit 0 alone, and 14 cross into another luma cell. The reuse must
 therefore compare every address bit.
 
-You run both cases with ``make reuse-cases``. It runs each case in the simulator
-on the nine-lane and five-lane copies of release 1.2, each with the testbench of
-its release. It then applies each fault to a copy of the nine-lane RTL and runs
-the case that is meant to catch it. The faults are
+``reset_in_read`` cuts pixel reads with core resets. The address register has no
+reset, so after a core reset it still holds the address of the last pixel
+accepted before it. That pixel's read was cancelled at its address edge, or its
+read register load one edge later, so the read register still holds the word of
+an earlier pixel, one or two places back. The reset must therefore clear
+``last_read``, so that the first pixel after the release reads the macro again.
+The case loads a grid of 2 x 2 x 7 nodes and streams frames of 4 x 12 pixels
+that all lie in column and row cell 0. Their lumas step through luma cells 1, 3
+and 5 from one pixel to the next, so every bank reads a new address at every
+pixel, and no pixel reads what the pixel two before it read. Twelve core resets
+of 16 cycles each are asserted one or two cycles after the 30th pixel of a frame
+is accepted. The source offers a pixel in every cycle for the first six resets
+and in every second cycle for the others. Each resumed frame starts one, two or
+three luma cells on from the frame that the reset cut, so exactly one resume of
+each three begins on the addresses that the banks hold. Its first six pixels
+stay in that luma cell, so a stale word stays in the read register up to pixel 5
+(column 1, row 1), where every corner has a weight. The generator checks that a
+stale word in any one bank alone changes at least one of these six outputs after
+every reset. A copy of the RTL that prints bank 2's registers at each reset
+showed four hits at each lane count. At nine lanes, resets 1, 5 and 10 cancel
+the read at its address edge and reset 9 cancels the read register load. At five
+lanes, resets 4 and 10 cancel the read and resets 3 and 9 the load.
+
+You run the three cases with ``make reuse-cases``. It runs each case in the
+simulator on the nine-lane and five-lane copies of release 1.2, each with the
+testbench of its release. It then applies each fault to a copy of the RTL and
+runs the case that is meant to catch it. The faults are
 ``tests/mutants/reuse_write_clear.patch``, in which a write no longer clears
-``last_read``, and ``tests/mutants/reuse_address_bit.patch``, in which the
-compare leaves out address bit 0. Note that the simulator exits 0 on a failed
-run, so each log is judged by its summary. A faulty copy must reach the summary
-and report a wrong pixel, and the target fails unless every outcome is the
-expected one. The target took 8 s.
+``last_read``, ``tests/mutants/reuse_address_bit.patch``, in which the compare
+leaves out address bit 0, and ``tests/mutants/reuse_reset_value.patch``, in
+which the reset sets ``last_read`` instead of clearing it. The first two are
+applied to the nine-lane copy and the third to both copies, because the reset
+cuts the reads at other phases at five lanes. Note that the simulator exits 0 on
+a failed run, so each log is judged by its summary. A faulty copy must reach the
+summary and report a wrong pixel, and the target fails unless every outcome is
+the expected one. The target took 11 s.
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +420,12 @@ expected one. The target took 8 s.
    * - Release 1.2, five lanes, ``narrow_cells``
      - pass
      - pass, 64 pixels, 0 errors, 2,038 cycles
+   * - Release 1.2, nine lanes, ``reset_in_read``
+     - pass
+     - pass, 420 pixels in and 294 out, 12 core resets, 0 errors, 1,973 cycles
+   * - Release 1.2, five lanes, ``reset_in_read``
+     - pass
+     - pass, 414 pixels in and 324 out, 12 core resets, 0 errors, 2,200 cycles
    * - Nine lanes with the write fault, ``commit_in_cell``
      - fail
      - fails from pixel 138, the first accepted after the first commit's write
@@ -402,16 +434,34 @@ expected one. The target took 8 s.
      - fail
      - fails from pixel 2, and 8 of the first 16 pixels are wrong when the
        testbench stops
+   * - Nine lanes with the reset value fault, ``reset_in_read``
+     - fail
+     - fails on pixels 48 to 53, the first six after reset 1, and on pixel 240
+       after reset 5, where the testbench stops
+   * - Five lanes with the reset value fault, ``reset_in_read``
+     - fail
+     - fails on pixels 144 to 149, the first six after reset 3, and on pixel
+       192 after reset 4, where the testbench stops
 
-Of the two cases, each fault is caught by its own one alone. On the faulty
+Of the three cases, each fault is caught by its own one alone. On the faulty
 copies, ``narrow_cells`` passes with the write fault and ``commit_in_cell`` with
-the address fault. The twelve locked runs, made by hand in the simulator on the
-faulty copies, catch both faults as well. ``gaps``, ``control_reset`` and
-``commit_in_frame`` fail with the write fault, and every run but ``registers``
-fails with the address fault. ``ccm_bank_addr.sv`` is the same file in both
-copies, so the faults were run at nine lanes only. The target runs the cases in
-the simulator only, not in Verilator. They also form the second bench of the
-release 1.2 sign-off configurations, beside ``nodes_y_14``.
+the address fault, and ``reset_in_read`` passes with both. The twelve locked
+runs, made by hand in the simulator on the faulty copies, catch the first two
+faults as well. ``gaps``, ``control_reset`` and ``commit_in_frame`` fail with
+the write fault, and every run but ``registers`` fails with the address fault.
+``ccm_bank_addr.sv`` is the same file in both copies, so these two faults were
+run at nine lanes only. With the reset value fault every locked run passes at
+both lane counts, as do ``nodes_y_14``, ``commit_in_cell`` and ``narrow_cells``,
+in line with the sign-off mutant check, where the fault, drawn in bank 2 alone,
+survived. Made by hand with the fault in one bank at a time, ``reset_in_read``
+fails for each of the eight banks at both lane counts. ``reset_in_read`` also
+passes on the release 1.1 and ``ccm5`` copies, which have no read reuse. The
+target runs the cases in the simulator only. Built by hand in Verilator,
+``reset_in_read`` passes on both 1.2 copies and fails on both with the fault in
+bank 2 alone. The cases also form the second bench of the release 1.2 sign-off
+configurations, beside ``nodes_y_14``.
 
 The target was seen to fail once, with a write fault patch that changes only a
-comment, where ``commit_in_cell`` passes on the copy.
+comment, where ``commit_in_cell`` passes on the copy, and once more with such a
+patch in place of the reset value fault, where ``reset_in_read`` passes on both
+copies.

@@ -58,12 +58,13 @@ workload = "test=workload"
 # Own cases beside the locked ones, which fill the twelve runs of the bench
 # nodes_y_14 writes NODES_Y = 14, the one value whose saturation a mutant of its compare bit left unseen in ccm5.
 # commit_in_cell commits corners of the cell that a stream stays in, and narrow_cells moves between cells one
-# pixel wide, so that the read reuse must read again after a write and on any new address.
+# pixel wide, and reset_in_read resets the core between a read and its load, so that the read reuse must read again
+# after a write, on any new address and after a reset.
 [[extra_bench]]
 top = "ccm_tb"
 files = ["$build/src/tests/tb/ccm_tb.sv"]
 defines = ["CCM_CASES=\"tests/cases/\""]
-plusargs = ["+test=nodes_y_14", "+test=commit_in_cell", "+test=narrow_cells"]
+plusargs = ["+test=nodes_y_14", "+test=commit_in_cell", "+test=narrow_cells", "+test=reset_in_read"]
 
 # Inputs that the register map does not use
 [[allow]]

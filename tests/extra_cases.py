@@ -212,10 +212,102 @@ def case_narrow_cells(seed):
     return case
 
 
+def rotating_lumas(rng, width, shift, planes, first, lead):
+    """Luma cells that step through planes pixel by pixel, the first lead pixels staying in plane first."""
+    size = 1 << shift
+    table = {}
+
+    def source(x, y):
+        if (x, y) not in table:
+            n = y * width + x
+            step = max(n - lead + 1, 0)
+            k = planes[(planes.index(first) + step) % len(planes)]
+            table[(x, y)] = g.pixel_for_luma(rng, (k << shift) + rng.randrange(64, size - 64), floor=200)
+        return table[(x, y)]
+    return source
+
+
+def case_reset_in_read(seed):
+    case = Case("reset_in_read", seed)
+    rng = case.rng
+    nodes, shifts = (2, 2, 7), (2, 1, 9)
+    g.small_grid(case, nodes, shifts)
+    config = case.registers.config()
+    width, height, lead, cut = 4, 12, 6, 30
+
+    # Check that the three luma cells give every bank a new address from one to the next
+    planes = [1, 3, 5]
+    cells = [(0, 0, k) for k in planes]
+    for first in cells:
+        for second in cells:
+            if first != second:
+                assert all(a != b for a, b in zip(bank_addresses(first), bank_addresses(second)))
+
+    def stream(first, segment_start):
+        frame = case.frame(width, height, rotating_lumas(rng, width, shifts[2], planes, first, lead),
+                           segment_start=segment_start)
+        found = frame_cells(case.pixels[frame[0]:frame[1]], config)
+        assert found[:lead] == [(0, 0, first)] * lead
+        assert all(a != b for a, b in zip(found[lead - 1:], found[lead:]))
+        assert all(a != b for a, b in zip(found[lead - 1:], found[lead + 1:]))
+        return frame
+
+    # Count the lead pixels that show a stale word of one bank, for each bank and each other cell
+    def stale_pixels(frame, first):
+        entries = case.pixels[frame[0]:frame[0] + lead]
+        pixels = [(word, tuser, tlast) for word, tuser, tlast, *_ in entries]
+        grid = case.registers.grid
+        counts = []
+        for other in planes:
+            if other == first:
+                continue
+            for bank in range(8):
+                stale = grid.copy()
+                stale.banks[bank][bank_addresses((0, 0, first))[bank]] = \
+                    grid.banks[bank][bank_addresses((0, 0, other))[bank]]
+                outputs = m.process_stream(pixels, [config], stale)
+                counts.append(sum(out != entry[5] for (out, _, _), entry in zip(outputs, entries)))
+        return counts
+
+    # Reset after the same pixel at two cycle offsets, with the source offering in every cycle and then
+    # in every second one. Each resumed frame starts one, two or three cells on from the frame that the
+    # reset cut, so whatever the lane count, exactly one resume of each three first reads the addresses
+    # that the last pixel accepted before the reset left in the banks.
+    plan = [(mode, argument, delay, step) for mode, argument in ((g.ALWAYS, 0), (g.PERIODIC, 0x0101))
+            for delay in (0, 1) for step in (1, 2, 3)]
+
+    # Stream the first frame
+    first = planes[0]
+    frame = stream(first, False)
+    case.release(frame[1])
+
+    # Reset each frame in its turn, the source already in the mode of the reset that cuts the frame
+    weakest = None
+    for n, (mode, argument, delay, step) in enumerate(plan):
+        case.action(g.WAIT_IN, frame[0] + cut)
+        if delay:
+            case.action(g.WAIT_CYCLES, delay)
+        case.reset_resume(g.CORE_RESET, 16)
+        following = plan[n + 1][:2] if n + 1 < len(plan) else (g.ALWAYS, 0)
+        if following != (mode, argument):
+            case.action(g.SOURCE_MODE, *following)
+        first = planes[(planes.index(first) + step) % len(planes)]
+        frame = stream(first, True)
+        case.release(frame[1])
+        counts = stale_pixels(frame, first)
+        assert min(counts) > 0, "reset_in_read: a stale bank word leaves the lead pixels unchanged"
+        weakest = min(counts) if weakest is None else min(weakest, min(counts))
+    case.action(g.WAIT_OUT, frame[1])
+    print("reset_in_read: %d core resets, a stale word in any one bank changes at least %d of the first %d "
+          "pixels after each" % (len(plan), weakest, lead))
+    return case
+
+
 CASES = [
     case_nodes_y_14,
     case_commit_in_cell,
     case_narrow_cells,
+    case_reset_in_read,
 ]
 
 
