@@ -51,6 +51,17 @@ set_input_delay {*}$control_clock -min 0 $control_in
 set_output_delay {*}$control_clock -max 1100 $control_out
 set_output_delay {*}$control_clock -min 0 $control_out
 
+# AXI4-Lite handshakes behind the control settle mark, from release 1.2
+# The mark is a clk register that clears only while both resets hold ctl_clk still and sets only at a ctl_clk edge,
+# so its change reaches the next ctl_clk edge two clk cycles later. Setup counts two launch cycles, and hold the first.
+# Builds without the mark have no such paths.
+set settle_mark [get_cells -quiet -hierarchical control_settled*]
+if {[llength $settle_mark] > 0} {
+  set settle_ports [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
+  set_multicycle_path -setup 2 -start -from $settle_mark -to $settle_ports
+  set_multicycle_path -hold 1 -start -from $settle_mark -to $settle_ports
+}
+
 # Scan and test ports
 set test_in [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core_clock -max 500 $test_in
