@@ -6,10 +6,11 @@ ifndef CCM5_PATCHES
 $(error tools/lp.mk needs CCM5_PATCHES: include it after tools/ccm5.mk)
 endif
 
-# The measures kept, in the order of the plan, and the read reuse that was added to it; a trial names its own list
-# with LP_MEASURES. lp/lane_gate.patch, the gates above the lanes' stage gates, cost more in the clock tree than they
+# The measures kept, in the order of the plan, the read reuse that was added to it, and the settle mark that keeps the
+# AXI4-Lite handshakes low until the control registers have taken their reset; a trial names its own list with
+# LP_MEASURES. lp/lane_gate.patch, the gates above the lanes' stage gates, cost more in the clock tree than they
 # saved and is left out. The specification's patch follows, one for each predecessor, since the two differ.
-LP_MEASURES ?= lp/macro_gate.patch lp/lane_pairs.patch lp/read_reuse.patch
+LP_MEASURES ?= lp/macro_gate.patch lp/lane_pairs.patch lp/read_reuse.patch lp/axi_settle.patch
 
 # Define the targets of one release 1.2 level
 # 1: level, 2: variable prefix, 3: patches under the power set, 4: cell name, 5: die width and height,
