@@ -109,6 +109,38 @@ puts "detailed route took [expr {[clock seconds] - $start}] s"
 set violations [count_violations $drc_file]
 puts "detailed route violations: $violations"
 
+# Route the nets of any violation that the router left again, their wires taken off, in up to two passes
+# In the release 1.2 layout of ccm the router's rounds left one V5 cut spacing fault on one net, which the second
+# such pass cleared.
+set repair_pass 0
+while {$violations > 0 && $repair_pass < 2} {
+  incr repair_pass
+  set stream [open $drc_file]
+  set text [read $stream]
+  close $stream
+  set names [lsort -unique [lmap {match name} [regexp -all -inline -line {net:(\S+)} $text] {set name}]]
+  global_route -start_incremental
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL"} {
+      stop_flow "net $name of $drc_file not found"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
+  set violations [count_violations $drc_file]
+  puts "detailed route repair $repair_pass: [llength $names] nets of the violations routed again ($destroyed wires taken off),\
+    violations: $violations"
+}
+
 # Check the antennas
 # ASAP7's technology LEF has no antenna rules, so this check can only find nothing.
 set antennas [check_antennas -report_file [file join $report_dir antennas.rpt]]
