@@ -261,3 +261,212 @@ commit, the queue of 11 entries (full rate in a cycle model, against 95.2% with
 10), the testbench's latency, queue, rate and sampling edge at five lanes, the
 loads of the phase-select and reset copies, the outline, the M7 bands, the pin
 counts per edge, and the constraint files, which serve five lanes unchanged.
+
+Release 1.2
+-----------
+
+The power recovery of release 1.2 had the same review before its RTL and
+scripts were written. One reviewer who had no part in the plan read the
+statement of work, the whole plan with its release 1.2 section, and the
+project's RTL, run records and integration notes, and worked each case from the
+kit's Liberty tables and the run records. Rows P1 to P4 are its findings.
+
+The breakdown then showed that the plan's measures could not reach the power
+goal of ``ccm-lp`` (run record "Release 1.2: power recovery"), and a read reuse
+in the banks was added to the plan. A second reviewer who had no part in it
+read the statement of work, the plan and the release 1.2 specification, without
+the RTL, and worked the reuse and the macro gate through ordinary operation,
+resets, commits, frame changes, the two phases at five lanes and scan. Rows P5
+to P9 are its findings. Every row was accepted, and the specification carries
+its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - An ``ICGx1`` in place of the macro's own clock buffer drives the
+       macro's ``clk`` pin (about 27 fF): about 200 ps of slew at TT against
+       the 60 ps bar, and about 33 ps more delay at FF. The macro clock's lead
+       over its address and data registers (26.9 to 42.4 ps at FF in 1.1) falls
+       to about -6 to +9 ps, and most of the 944 macro inputs would need hold
+       buffers (35 in 1.1).
+     - The macro's gate is an ``ICGx4`` sized for the pin, in place of its
+       buffer, fed from the tree like the buffer it replaces. The lead and the
+       hold buffers on the macro inputs are recorded against 1.1. A first
+       layout with an ``ICGx1`` ahead of the buffer gave leads of 14.6 to 37.1
+       ps.
+     - sign-off ``electrical`` and ``slack`` of ``ccm-lp`` and ``ccm5-lp``;
+       the clock tree table of the run record "Release 1.2: power recovery"
+   * - P2
+     - medium
+     - A gate over the whole pixel path, open only while a pixel is in flight
+       or offered, during the workload's grid load (135 nodes, no pixel): the
+       commit's marker registers stop, so the write is never answered and the
+       bus hangs; or, if only the leaf gates stop, ``ram_ce`` and ``ram_we``
+       write the previous address with the previous data. An ``rst_n`` pulse
+       in blanking never reaches the registers under a closed gate.
+     - A gate over the pixel path also covers a waiting write, every marker
+       bit and the core reset copy, and valid bits, counters, pointers and
+       ``ram_ce``/``ram_we`` stay above it. The gates above the lanes that
+       were tried stopped only the lanes' stage gates, whose enables they
+       covered. They did not pay and are left out.
+     - the locked runs of grid loading and both resets, and the workload, on
+       the 1.2 RTL, synthesis and final netlists (sign-off ``bench`` and
+       ``gatesim``); four-state reset simulation
+   * - P3
+     - medium
+     - Goals of 45.0 mW (``ccm``) and 42.0 mW (``ccm5``). The macro gates
+       leave ``ccm5`` at about 43.7 mW, the gating above the leaves saves at
+       most 1.1 mW at five lanes, and the other measures have little left,
+       so 42.0 mW could not be reached while the two-phase lanes stayed out of
+       scope.
+     - Goals of 45.5 mW (``ccm-lp``) and 43.0 mW (``ccm5-lp``), and the
+       two-phase lanes become a planned measure at five lanes.
+     - sign-off ``goals`` of ``ccm-lp`` and ``ccm5-lp``; the run record's power
+       by kind and unit before and after each measure
+   * - P4
+     - medium
+     - A new layout taken as a drop-in: the chip balances its tree to the
+       block's mean ``clk`` insertion (302 ps at SS, 173 ps at FF), sizes hold
+       delay on the AXI4-Lite outputs from the 1.1 ``ctl_clk_out`` arc, and
+       loads 672 cycles through chains whose lengths and inversions come from
+       the stitch. A chip that took only the GDS would mistime its ports, and a
+       1.1 tester program would read wrong.
+     - The abstract stays equal, so the chip's floorplan and routing do not
+       change. The chip takes the new models, netlist, SPEF, GDS and scan chain
+       table, and the integration notes list insertion, the ``ctl_clk_out`` arc
+       and the chains against the predecessor.
+     - the integration notes, section "Release 1.2"; the chip timing trial
+       with the 1.2 models; the scan shift simulation through every chain of
+       each 1.2 netlist
+   * - P5
+     - medium
+     - The interface said that the grid keeps its contents through a scan
+       load. The last shift leaves ``ram_ce`` and ``ram_we`` set in the chains,
+       ``scan_en`` falls, and the next clock edge writes the shifted address
+       and data into the macro, whatever reset is applied at that edge.
+     - The interface says that a shift neither reads nor writes the grid, and
+       that the grid must be loaded again after a scan test, as in 1.1.
+     - the specification's section on scan and clock gating, and the
+       interface's scan section
+   * - P6
+     - medium
+     - The clock of the mark of the last address was not stated. Behind the
+       address stage's gate, it keeps its value through a core reset when no
+       pixel follows the last one, and after the release a frame whose first
+       pixel lies in the same cell reuses words of the old cell. From
+       power-up it stays unknown until the first pixel.
+     - The mark is on the free clock and is cleared by the core reset.
+     - ``core_reset`` and ``both_resets`` on the 1.2 RTL and netlists;
+       four-state reset simulation
+   * - P7
+     - medium
+     - What is held was not stated. If a channel's x parity at the read
+       stage shared the held register's enable, a pixel one column on in a
+       cell one pixel wide takes the old parity and swaps its corners; if the
+       read register's enable followed the chip enable, a write in the cycle
+       after a read reloads it with the write cycle's data before phase 2.
+     - Only the bank's 108 read-data bits are held, per bank, and they are
+       loaded only after a pixel's read of that bank, never after a write.
+       Parities, fractions and valid bits keep the 1.1 enables.
+     - ``narrow_cells`` (cells one pixel wide, with a bank that ignores
+       address bit 0 shown failing); ``commit_in_frame``
+   * - P8
+     - medium
+     - The stage of the compare was not stated. Decided one stage early, a
+       pixel right after a write of the same address reuses the old word and
+       marks it again, so the old node is used until the address changes.
+     - The compare, the chip enable and the mark are registered at the
+       address stage, where a write also clears the mark.
+     - ``commit_in_cell`` (commits to corners of the cell a stream stays in,
+       with a bank that keeps its mark through a write shown failing)
+   * - P9
+     - low
+     - The specification said that no gate of 1.2 changes what is seen in a
+       register, but with the reuse ``ram_ce``, the read register's loads and
+       the macro's output differ from 1.1.
+     - It says that the ports see what 1.1 shows in every cycle, and that
+       these three differ by design.
+     - the specification's section on scan and clock gating
+
+The second reviewer also worked these cases through and found them sound: a
+write to another address of the bank, which also clears the mark, a commit
+that writes nothing, a marker cancelled by ``rst_n`` and sent again, a control
+reset alone, a reset at the edge of a macro access, changes of ``NODES``,
+``SHIFT`` and ``ENABLE`` and disabled frames, whose addresses still name the
+same nodes, backpressure and gaps, and the five-lane pairs with their read
+register held for both phases.
+
+The sign-off of the first ``ccm5-lp`` layout then found row P10 in its
+gate-level runs from a random start, a fault that releases 1.0 and 1.1 share.
+Its fix, a settle mark on the AXI4-Lite handshakes, had the same review by a
+third reviewer who had no part in it, who read the statement of work, the plan,
+the release 1.2 specification and the change's RTL and constraints, and worked
+reset patterns through a cycle model of the reset and clock logic. Rows P11
+and P12 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P10
+     - high
+     - Both resets held from power-up for 12 cycles and released together,
+       with a read offered at once, on the synthesized ``ccm5-lp`` netlist from
+       the first random start. ``ctl_clk`` stands still during the joint reset,
+       so the control registers keep their random first state, and
+       ``s_axil_arready`` read 1 from cycle 13. The read was taken at the first
+       ``ctl_clk`` edge after the release, the stretched control reset then
+       dropped it, and the testbench waited for ever. The 1.1 and ``ccm5``
+       netlists passed only because their random draws left the ready low.
+     - A settle mark on ``clk``, cleared while both resets hold ``ctl_clk``
+       still and set at a ``ctl_clk`` edge at which the control registers take
+       their reset, holds the five AXI4-Lite handshake outputs low until then.
+       Its port paths get a multicycle of 2 with its hold counterpart.
+     - sign-off ``gatesim`` of ``ccm-lp`` and ``ccm5-lp`` (every run, three
+       random starts and all ones); ``both_resets``
+   * - P11
+     - medium
+     - ``rst_n`` held low and ``ctl_rst_n`` low for one cycle. The synchronized
+       pulse makes both resets asserted for one cycle, which clears the mark,
+       and the control reset copy then falls between two ``ctl_clk`` edges, so
+       neither the control registers nor the mark see it. The AXI4-Lite
+       handshakes stay low until the next control reset, where release 1.1
+       changed nothing.
+     - The mark is also set at a ``ctl_clk`` edge with no control reset on its
+       way.
+     - the reviewer's cycle model of 23,346 reset patterns, with no hang after
+       the fix; ``control_reset`` and ``both_resets``
+   * - P12
+     - low
+     - Resets that never overlap from power-up. The two phase registers start
+       apart and toggle on their own, so the copy that marks ``ctl_clk`` edges
+       marks the other ``clk`` edges: the mark can rise one ``clk`` cycle before
+       a ``ctl_clk`` edge, against the multicycle's two cycles, and the
+       configuration multiplexers of releases 1.0 and 1.1 take their edge one
+       cycle off in the same case.
+     - The copy follows the first phase register, so the two agree one cycle
+       after any start.
+     - the specification's section on clocks and resets; four-state reset
+       simulation
+
+The third reviewer also worked these cases through and found them sound:
+either reset alone of any length, which never clears the mark, overlapping
+resets in either order and the release of one while the other is held, a
+joint release, where the mark and the control registers take the same edge,
+pulses of 2 to 11 cycles, the mark's changes against the ``ctl_clk`` edges at
+the rise and fall of the joint reset, scan shift and ``test_mode``, and the
+multicycle's ends, which give two ``clk`` cycles for setup and the same edge
+for hold in a two-cell timing session.
