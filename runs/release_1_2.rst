@@ -536,3 +536,150 @@ data pins barely move (0.2 M/s), followed by the core reset copies and the
 output queue's pointers. In ``ccm5`` the lanes' ``phase_second`` and
 ``pixel_valid`` take 0.29 mW together, and their data pins toggle at 611 M/s
 on average.
+
+Measures
+--------
+
+Each measure was judged by sign-off's power check on a final layout of its
+own, built by ``make ccm-lp-final`` or ``make ccm5-lp-final`` with the trial's
+list of patches in ``LP_MEASURES`` and a build folder of its own, and run with
+``signoff run ... --only power``. The placement estimate of ``make
+placed-power`` came later and was used on the final builds only (section
+"Placement estimate").
+
+.. list-table:: ``ccm``, nine lanes
+   :header-rows: 1
+
+   * - Layout
+     - Total
+     - SRAMs, kit's view
+     - Registers
+     - Clock tree
+     - Logic
+     - ``clk`` tree buffers
+   * - 1.1 (``signoff-5``)
+     - 58.41 mW
+     - 22.56 mW
+     - 5.83 mW
+     - 3.17 mW
+     - 2.64 mW
+     - 661
+   * - macro gates (1)
+     - 46.76 mW
+     - 10.54 mW
+     - 5.83 mW
+     - 3.51 mW
+     - 2.64 mW
+     - 719
+   * - macro gates, lane gates (1, 2)
+     - 47.00 mW
+     - 10.54 mW
+     - 5.83 mW
+     - 3.76 mW
+     - 2.68 mW
+     - 1,112
+   * - macro gates, read reuse
+     - 37.40 mW
+     - 2.09 mW
+     - 5.45 mW
+     - 3.08 mW
+     - 2.59 mW
+     - 666
+
+.. list-table:: ``ccm5``, five lanes
+   :header-rows: 1
+
+   * - Layout
+     - Total
+     - SRAMs, kit's view
+     - Registers
+     - Clock tree
+     - Logic
+     - ``clk`` tree buffers
+   * - ``ccm5`` (``signoff-5``)
+     - 58.65 mW
+     - 22.72 mW
+     - 5.13 mW
+     - 2.69 mW
+     - 3.95 mW
+     - 684
+   * - macro gates (1)
+     - 43.09 mW
+     - 7.70 mW
+     - 5.03 mW
+     - 2.17 mW
+     - 3.99 mW
+     - 470
+   * - macro gates, pairs (1, 5)
+     - 41.97 mW
+     - 7.70 mW
+     - 4.72 mW
+     - 2.37 mW
+     - 2.98 mW
+     - 462
+   * - macro gates, lane gates, pairs (1, 2, 5)
+     - 42.26 mW
+     - 7.70 mW
+     - 4.71 mW
+     - 2.63 mW
+     - 3.03 mW
+     - 764
+   * - macro gates, pairs, read reuse
+     - 35.47 mW
+     - 1.77 mW
+     - 4.42 mW
+     - 2.09 mW
+     - 3.04 mW
+     - 546
+
+The macro gates (measure 1) cut the kit's view of the SRAMs to the share of
+cycles with an access: their clock pins toggle at 881 to 886 M/s at nine lanes
+and 612 to 615 M/s at five, against 2,000 M/s, which is 44% and 31% of the
+cycles. They left ``ccm`` at 46.76 mW, 1.26 mW above its goal, and ``ccm5``
+at 43.09 mW.
+
+The gates above the lanes' stage gates (measure 2) did not pay. Each lane's
+twelve stage gates hung on a lane gate, open whenever any of them is, so that
+the tree above them would stop in idle cycles. The breakdown had already shown
+that this part of the tree is small: 0.70 mW of buffers at the full rate in
+1.1 and 0.84 mW in ``ccm5``, against 2.21 and 1.58 mW of buffers behind the
+stage gates, which stop already. A second level of gates also made the tree
+builder balance the deeper lane branches against the rest, with 1,112 buffers
+in place of 719 at nine lanes. The total rose by 0.23 mW at nine lanes (in a
+layout whose macros still had an ``ICGx1`` ahead of their buffers) and by
+0.29 mW at five, so ``lp/lane_gate.patch`` stays in the repository as the trial
+and is left out of the release.
+
+The registers clocked every cycle (measure 3) take 0.44 mW at nine lanes and
+0.66 mW at five, and most of them are valid bits, the lanes' phase registers,
+reset copies, queue pointers and counters, which the review's row P2 keeps on
+the free clock. The largest groups that need no clock in most cycles, the
+white level (12 registers, 0.015 mW) and the row counter (16, 0.020 mW), hold
+less than the clock gate that would stop them would save, so no gate was
+added. The hold buffers on scan hops (measure 4) take 0.05 and 0.06 mW, so the
+chain order was not changed.
+
+Pairing coefficients of like sign in the two-phase lanes (measure 5) saved
+1.12 mW at five lanes. Lanes 0 and 3 took ``m00`` with ``m12`` and ``m10``
+with ``m22``, which differ in sign in the workload's daylight and tungsten
+matrices, so every bit above the fraction toggled between phases. They now take
+``m01`` with ``m02`` and ``m00`` with ``m22``. Between the two trial layouts
+with macro gates, the x interpolators' pins fell from 242.8 M/s to 158.4 M/s
+and the two-phase lanes from 5.60 mW to 4.43 mW.
+At nine lanes the pairs are those of 1.1 and the netlist does not change.
+
+Read reuse
+----------
+
+With the plan's measures ``ccm`` stayed 1.26 mW above its goal, and the
+breakdown left no measure of the plan with that much to take: the every-cycle
+clock outside the macros was 1.56 mW in all. The workload's pixels lie mostly in
+one grid cell with their neighbours, so most bank reads repeat the bank's last
+address: a count with the reference model found 3,486 new addresses in 32,768
+bank reads. The read reuse skips such a read and keeps the word in the bank's
+read register. It was added to the plan, reviewed (design review rows P5 to P9)
+and covered by the cases ``commit_in_cell``, ``narrow_cells`` and
+``reset_in_read`` of the run record "Testbench, mutants and coverage". With it
+the macros' clock pins toggle at 88 to 107 M/s at nine lanes and 61 to 74 M/s
+at five, and the kit's view falls to 2.09 mW and 1.77 mW (the trial layouts
+above).
