@@ -277,6 +277,80 @@ Without the hold counterparts both hold checks moved one ``clk`` cycle later
 and missed by 0.8 to 0.9 ns. The
 constraints name both ends, and the notes now give the four commands.
 
+Release 1.2
+-----------
+
+The trial ran again on the release 1.2 models of both blocks, with ``make
+chip-timing BUILD=build/chip-1.2 CHIP_TIMING_VIEWS=views/1.2`` and
+``CHIP_TIMING_CELL=ccm`` or ``ccm5``, on the models committed with the release
+1.2 layouts. Both pass at both corners. The figures in parentheses are the
+predecessors', from the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Corner
+     - Direction
+     - Setup with the exception
+     - Setup without it
+     - Hold, four ``HB4xp67``
+   * - ``ccm`` 1.2
+     - SS
+     - into the block
+     - +239.2 ps (+143.4)
+     - -760.8 ps
+     - +203.3 ps
+   * - ``ccm`` 1.2
+     - SS
+     - out of the block
+     - +391.3 ps (+360.7)
+     - -608.7 ps
+     - +128.8 ps (+120.0)
+   * - ``ccm`` 1.2
+     - FF
+     - into the block
+     - +493.0 ps (+463.1)
+     - -507.0 ps
+     - +107.3 ps
+   * - ``ccm`` 1.2
+     - FF
+     - out of the block
+     - +592.8 ps (+585.0)
+     - -407.2 ps
+     - +66.6 ps (+58.4)
+   * - ``ccm5`` 1.2
+     - SS
+     - into the block
+     - +160.2 ps (+92.5)
+     - -839.8 ps
+     - +283.9 ps
+   * - ``ccm5`` 1.2
+     - SS
+     - out of the block
+     - +431.6 ps (+443.4)
+     - -568.4 ps
+     - +49.5 ps (+54.7)
+   * - ``ccm5`` 1.2
+     - FF
+     - into the block
+     - +453.9 ps (+429.0)
+     - -546.1 ps
+     - +148.5 ps
+   * - ``ccm5`` 1.2
+     - FF
+     - out of the block
+     - +620.0 ps (+627.0)
+     - -380.0 ps
+     - +24.1 ps (+30.1)
+
+The AXI4-Lite inputs of ``ccm`` 1.2 need less setup than those of 1.1, whose
+ECO decoded the ``CLIP`` address from the pins in the handshake cycle. The
+output hold with four buffers moved by less than 10 ps against the
+predecessors, so the chip's hold repair on these paths must be run again with
+the 1.2 models, but needs about the same delay. The unbuffered hold at the
+master was not measured for 1.2, because the top holds its four buffers.
+
 Checks of the trial
 -------------------
 
