@@ -51,11 +51,23 @@ ci:
 
 # Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5 and release 1.2 of both blocks, each
 # with the project's own scripts
+# Three lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
+# database, ccm5 and then ccm5-lp, and ccm-lp. A lane goes on after a failed level, and the run fails if any does.
+SIGNOFF_LANES := base five nine
+signoff_lane_base := signoff-ccm eco-signoff
+signoff_lane_five := ccm5-signoff ccm5-lp-signoff
+signoff_lane_nine := ccm-lp-signoff
+
 signoff:
+	@mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-lane-,$(SIGNOFF_LANES)); status=$$?; \
+	for lane in $(SIGNOFF_LANES); do echo "== lane $$lane, $(BUILD)/signoff-lane-$$lane.log"; \
+	  grep -h "^SIGNOFF \|: PASS\|: FAIL\|PASS$$\|FAIL$$\|^register fanout" $(BUILD)/signoff-lane-$$lane.log; done; \
+	exit $$status
+
+signoff-lane-%:
 	status=0; \
-	$(MAKE) --no-print-directory signoff-ccm || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory ccm5-signoff || status=1; \
-	$(MAKE) --no-print-directory ccm-lp-signoff || status=1; \
-	$(MAKE) --no-print-directory ccm5-lp-signoff || status=1; \
+	for level in $(signoff_lane_$*); do \
+	  $(MAKE) --no-print-directory -j 1 $$level || status=1; \
+	done > $(BUILD)/signoff-lane-$*.log 2>&1; \
 	exit $$status
