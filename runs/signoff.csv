@@ -35,6 +35,25 @@ ccm-eco,setup_slack_ns,0.033843
 ccm-eco,synth_cells,42473
 ccm-eco,timed_endpoints,43086
 ccm-eco,wire_length_um,352590
+ccm-lp,bench_cycles,9311
+ccm-lp,bench_latency_cycles,17
+ccm-lp,bench_rate_pct,100
+ccm-lp,bench_stream_begin_ns,5174.5
+ccm-lp,bench_stream_end_ns,9269.5
+ccm-lp,cell_area_um2,8046.64
+ccm-lp,core_area_um2,34113
+ccm-lp,die_area_um2,35753
+ccm-lp,excepted_endpoints,18
+ccm-lp,exceptions,7
+ccm-lp,hold_slack_ns,0.010273
+ccm-lp,max_delays_ns,1
+ccm-lp,multicycles,3
+ccm-lp,period_ns,1
+ccm-lp,power_mw,37.5143
+ccm-lp,setup_slack_ns,0.023737
+ccm-lp,synth_cells,42639
+ccm-lp,timed_endpoints,41322
+ccm-lp,wire_length_um,352706
 ccm5,bench_cycles,13408
 ccm5,bench_latency_cycles,18
 ccm5,bench_rate_pct,100
@@ -53,3 +72,22 @@ ccm5,setup_slack_ns,0.046068
 ccm5,synth_cells,30028
 ccm5,timed_endpoints,32454
 ccm5,wire_length_um,256783
+ccm5-lp,bench_cycles,13408
+ccm5-lp,bench_latency_cycles,18
+ccm5-lp,bench_rate_pct,100
+ccm5-lp,bench_stream_begin_ns,5174.5
+ccm5-lp,bench_stream_end_ns,13364.5
+ccm5-lp,cell_area_um2,5758.21
+ccm5-lp,core_area_um2,30465
+ccm5-lp,die_area_um2,32020.5
+ccm5-lp,excepted_endpoints,18
+ccm5-lp,exceptions,7
+ccm5-lp,hold_slack_ns,0.010041
+ccm5-lp,max_delays_ns,1
+ccm5-lp,multicycles,3
+ccm5-lp,period_ns,1
+ccm5-lp,power_mw,35.493
+ccm5-lp,setup_slack_ns,0.022021
+ccm5-lp,synth_cells,30304
+ccm5-lp,timed_endpoints,30690
+ccm5-lp,wire_length_um,281736
