@@ -573,6 +573,163 @@ shift simulation come from its sign-off (``make ccm5-signoff``, which gave
 "Sign-off from a clean checkout"), and the port timing from the committed
 ``ccm5`` models.
 
+
+Release 1.2
+-----------
+
+Release 1.2 lowers the power of both blocks on the sustained workload, from
+58.4 to 37.5 mW for ``ccm`` and from 58.6 to 35.5 mW for ``ccm5``. Each SRAM
+macro is clocked only in cycles in which it reads or writes, a bank skips the
+read of a word that its read register already holds, and at five lanes each
+two-phase lane takes two coefficients of like sign. Each block was laid out
+anew on its predecessor's die, with the same pins, M7 bands and supply pins,
+so your floorplan, power grid and routing stay as they are. The specification
+and the interface document of each block's copy, section "Scan and clock
+gating" and "Clocks and resets", describe the gating.
+
+Function, registers and ``STATUS`` (``LANES``, ``REVISION`` 1) are those of
+release 1.1 and ``ccm5``, and the constraint files are the same. The AXI4-Lite
+ready and valid outputs differ in one case: they are now low while both resets
+are asserted, and from power-up until the control registers have taken their
+reset after the release. In release 1.1 they showed whatever the control
+registers held then, and a transfer offered at the release could be taken and
+dropped.
+
+``make ccm-lp-handoff`` and ``make ccm5-lp-handoff`` build the sets in
+``build/handoff-ccm-lp/`` and ``build/handoff-ccm5-lp/``, under the cell names
+``ccm`` and ``ccm5``, and the LEF and Liberty models are committed under
+``views/1.2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - What changed
+     - What to redo at the chip
+   * - LEF
+     - Outline, pins, their order, the metal obstructions on M1 to M7 and the
+       M8 supply pins are equal to the predecessor's (``make
+       ccm-lp-abstract-check``, ``make ccm5-lp-abstract-check``). The
+       obstructions on the implant layers (LVTN, LVTP, SLVTN, SLVTP) follow
+       where the LVT and SLVT cells stand, so the file differs from the
+       predecessor's in those lines and in its first comment line.
+     - Nothing for routing. Rerun any check that reads the implant layers of
+       the abstract.
+   * - Liberty SS and FF
+     - New arcs of the new layout (tables below).
+     - Time the chip again, with the two-cycle exception of section "Clocks".
+   * - Netlist
+     - A new synthesis and layout: 42,639 cells after synthesis for ``ccm``
+       and 30,304 for ``ccm5``.
+     - Rerun gate-level simulation and the chip's equivalence.
+   * - SPEF SS and FF
+     - New extraction.
+     - Time hold flat with it.
+   * - GDS
+     - The new layout.
+     - Merge it again.
+   * - Scan chain table
+     - New chains (table below).
+     - Take the new table into the tester program.
+   * - SDC
+     - The same constraint files, which now also give the settle mark's paths
+       to the AXI4-Lite handshake outputs a multicycle of 2. The mark exists
+       only in release 1.2 netlists.
+     - None.
+
+The chip balances its tree to the block's mean ``clk`` insertion, which moved,
+and the ``ctl_clk_out`` arc moved with it. Both come from the sign-off runs of
+the release 1.2 layouts and of their predecessors, in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm`` 1.2 (1.1)
+     - ``ccm5`` 1.2 (``ccm5``)
+   * - Mean clock arrival at the ``clk`` port registers, SS
+     - 260.4 ps (287.9 ps)
+     - 253.6 ps (253.6 ps)
+   * - Mean clock arrival at the ``clk`` port registers, FF
+     - 154.3 ps (166.3 ps)
+     - 143.9 ps (144.3 ps)
+   * - Mean clock arrival at the ``ctl_clk`` port registers, SS and FF
+     - 254.0 ps and 141.3 ps (282.9 ps and 162.3 ps)
+     - 245.7 ps and 138.6 ps (251.8 ps and 141.5 ps)
+   * - ``ctl_clk_out`` delay from ``clk``, shortest and longest at SS
+     - 297.4 ps, 333.3 ps (314.5 ps, 348.3 ps)
+     - 290.3 ps, 321.2 ps (304.8 ps, 336.4 ps)
+   * - ``ctl_clk_out`` delay from ``clk``, shortest and longest at FF
+     - 169.5 ps, 181.4 ps (187.8 ps, 205.1 ps)
+     - 167.9 ps, 182.9 ps (172.1 ps, 184.3 ps)
+   * - AXI4-Lite outputs, shortest delay at SS and FF
+     - 350.9 ps and 197.4 ps (358.4 ps and 209.3 ps)
+     - 320.4 ps and 183.1 ps (340.3 ps and 192.5 ps)
+
+The AXI4-Lite outputs still change before ``ctl_clk_out`` reaches the master's
+registers, so their hold at the master needs the delay of section "Clocks".
+The chip timing trial, run again with the 1.2 models and four
+``HB4xp67_ASAP7_75t_L`` buffers on each output path, left +128.8 ps at SS and
++66.6 ps at FF for ``ccm`` (1.1: +120.0 and +58.4 ps) and +49.5 and +24.1 ps
+for ``ccm5`` (+54.7 and +30.1 ps), and met setup with the exception in both
+directions at both corners (run record "Chip timing trial", section "Release
+1.2"). Repair hold on these paths again with the new models.
+
+The chains were stitched again. A full load takes 661 cycles for ``ccm`` (672
+in 1.1) and 486 for ``ccm5`` (485). Each chain inverts its data when it holds
+an odd number of flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Chains
+     - Clock
+     - Flops in each chain
+     - Data at ``scan_out``
+   * - ``ccm`` 1.2
+     - 0
+     - ``ctl_clk``
+     - 257
+     - inverted
+   * - ``ccm`` 1.2
+     - 1, 4, 8, 12
+     - ``clk``
+     - 660
+     - not inverted
+   * - ``ccm`` 1.2
+     - 2, 3, 5, 6, 7, 9, 10, 11, 13, 14, 15
+     - ``clk``
+     - 661
+     - inverted
+   * - ``ccm5`` 1.2
+     - 0
+     - ``ctl_clk``
+     - 257
+     - inverted
+   * - ``ccm5`` 1.2
+     - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14
+     - ``clk``
+     - 485
+     - inverted
+   * - ``ccm5`` 1.2
+     - 4, 8, 12, 15
+     - ``clk``
+     - 486
+     - not inverted
+
+The SRAM macros get no clock edge while ``scan_en`` is high, so a shift
+neither reads nor writes the grid. The registers in front of the macros hold
+shifted values after a scan load, and the first clock edge with ``scan_en`` low
+can write the grid from them, as any shift edge could in release 1.1, so load
+the grid again after a scan test.
+
+The port timing of the 1.2 models, generated as for 1.0:
+
+.. include:: port_timing_ccm_lp.rst
+
+.. include:: port_timing_ccm5_lp.rst
+
 Placement
 ---------
 
