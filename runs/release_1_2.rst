@@ -683,3 +683,497 @@ and covered by the cases ``commit_in_cell``, ``narrow_cells`` and
 the macros' clock pins toggle at 88 to 107 M/s at nine lanes and 61 to 74 M/s
 at five, and the kit's view falls to 2.09 mW and 1.77 mW (the trial layouts
 above).
+
+Settle mark
+-----------
+
+The first whole sign-off of ``ccm5-lp`` failed ``gatesim`` in every run from
+its first random start (12 of 24 items), on the synthesized netlist alone::
+
+    FAIL  gatesim      12 of 24 items passed, 782 s
+            fail synth/test=workload: fails from seed1: BENCH FAIL, after: ERROR run workload
+            cycle 20017: no progress for 20000 cycles at record 0 (source 0 of 0, sink 0)
+
+The log showed ``AXI4-Lite ready rose 0 cycles after ctl_rst_n was released``
+at cycle 13, where the final netlist's run read 8 cycles. ``ctl_clk`` stands
+still while both resets are asserted, so the control registers kept their
+random first state, and a ready held high took the testbench's read at the
+first ``ctl_clk`` edge, where the stretched control reset dropped it. Releases
+1.0 and 1.1 have the same logic; their netlists passed because their random
+draws left the ready low. The four-state reset simulation of the same netlist
+passed, since there the ready is unknown, not high. A settle mark on ``clk``
+now holds the five AXI4-Lite handshake outputs low until the control registers
+have taken their reset (design review rows P10 to P12). With it every
+``gatesim`` run passed on both levels.
+
+Layouts
+-------
+
+Both blocks were laid out from synthesis by ``make ccm-lp-final`` and ``make
+ccm5-lp-final`` on their predecessors' dies, and signed off by ``make
+ccm-lp-signoff`` and ``make ccm5-lp-signoff`` (runs ``ccm-lp-signoff-1`` and
+``ccm5-lp-signoff-1``). The routers of both left no violation; in an earlier
+``ccm`` layout one V5 cut spacing fault stayed after the router's rounds, and
+the flow's second route of the nets of a violation now clears such a fault.
+The predecessors' figures, in parentheses, come from run ``signoff-5``, or for
+the clock reports from their own layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm`` 1.2 (1.1)
+     - ``ccm5`` 1.2 (``ccm5``)
+   * - Cells after synthesis, registers
+     - 42,639, 10,168 (42,473, 10,159)
+     - 30,304, 7,536 (30,028, 7,527)
+   * - SLVT share after synthesis, in the final netlist
+     - 12.5%, 10.3% (12.8%, 13.5%)
+     - 12.4%, 8.9% (12.4%, 11.0%)
+   * - Setup at placement, SS
+     - +55.2 ps
+     - +2.1 ps (+74.8 ps)
+   * - Registers over 32 loads after placement
+     - none
+     - none
+   * - Global route overflow
+     - 0
+     - 0
+   * - ``clk`` tree buffers
+     - 672 (661)
+     - 505 (684)
+   * - ``clk`` insertion at SS, min, mean, max
+     - 245.4, 270.2, 291.0 ps (282.5, 302.0, 315.7 ps)
+     - 240.5, 263.2, 276.5 ps (259.2, 270.5, 281.3 ps)
+   * - ``clk`` insertion at FF, min, mean, max
+     - 142.0, 160.0, 179.1 ps (161.9, 172.5, 184.5 ps)
+     - 133.9, 148.9, 166.4 ps (143.7, 152.6, 165.2 ps)
+   * - Skew of the tree at SS and FF
+     - 45.5 ps, 37.1 ps (33.2 ps, 22.5 ps)
+     - 36.0 ps, 32.5 ps (22.1 ps, 21.5 ps)
+   * - Clock power in sign-off's workload run
+     - 3.26 mW (3.39 mW)
+     - 2.28 mW (2.85 mW)
+   * - Macro clock lead over its address and data registers, FF
+     - 6.1 to 27.1 ps (26.9 to 42.4 ps)
+     - 4.0 to 19.6 ps (11.0 to 25.2 ps)
+   * - Hold buffers on the macro inputs
+     - 40 (35)
+     - 47 (48)
+   * - Setup at SS, sign-off
+     - +23.7 ps (+33.8 ps)
+     - +22.0 ps (+46.1 ps)
+   * - Hold at FF and SS, both modes, sign-off
+     - +10.3 ps, +30.4 ps (+10.1 ps, +30.2 ps)
+     - +10.0 ps, +26.2 ps (+10.2 ps, +31.1 ps)
+   * - Static IR drop, VDD and VSS
+     - 0.56%, 0.65% (0.47%, 0.53%)
+     - 0.36%, 0.58% (0.52%, 0.81%)
+   * - Wire length
+     - 352,706 um (352,590 um)
+     - 281,736 um (256,783 um)
+
+The insertion table is the flow's clock report of the clocked layout
+(``reports/clock_SS.txt``, ``clock_FF.txt``); the clock power is sign-off's.
+The macro gates sit in the macros' place at the end of each feed, so the tree
+builder balances fewer sinks near the root, and the mean insertion fell by 32
+ps at SS for ``ccm`` and by 7 ps for ``ccm5``. The lead of the macro clocks
+shrank with it: every macro is fed from the tree's first net, and the feed,
+its wire and the gate take about as long as the registers' shorter tree. The
+hold repair made up the difference with 5 more buffers on the macro inputs of
+``ccm`` and one fewer on ``ccm5``'s, against the 944 inputs that the review's
+row P1 feared. The setup margin at SS fell to +23.7 and +22.0 ps, in the lanes'
+interpolators, as in the predecessors.
+
+.. image:: ../doc/img/ccm5_lp_routed.png
+   :width: 420
+   :alt: Routed ccm5 of release 1.2: the eight SRAM macros in four pairs along the north edge, standard cells below them, the eight reserved M7 bands hatched, pins on the west, east and south edges
+
+After
+-----
+
+The sign-off runs of the release 1.2 layouts (``ccm-lp-signoff-1``,
+``ccm5-lp-signoff-1``) against their predecessors' of ``signoff-5``, made
+with::
+
+    python3 scripts/power_by_unit.py \
+      --run "ccm 1.1" SIGNOFF5/signoff-eco 9 --netlist "ccm 1.1" SIGNOFF5/eco/layout/ccm_final.v \
+      --run "ccm 1.2" build/ccm-lp/signoff-full 9 --netlist "ccm 1.2" build/ccm-lp/layout/ccm_final.v \
+      --run ccm5 SIGNOFF5/ccm5/signoff-full 5 --netlist ccm5 SIGNOFF5/ccm5/layout/ccm_final.v \
+      --run "ccm5 1.2" build/ccm5-lp/signoff-full 5 --netlist "ccm5 1.2" build/ccm5-lp/layout/ccm_final.v \
+      --groups 5
+
+where ``SIGNOFF5`` is the build folder of that clone. Both goals are met:
+37.51 mW against 45.5 mW for ``ccm-lp`` and 35.49 mW against 43.0 mW for
+``ccm5-lp``. The macros' clock now runs in 5% of the cycles at nine lanes and
+3.0 to 3.7% at five. What remains is mostly the specification's fixed 24 mW for the
+macros, and the standard cells, which the measures moved little: the lanes'
+registers are clocked for every pixel, and the hold repair of the new layout
+of ``ccm`` took 7,401 buffers in place of 3,990, although they draw only 0.37
+mW.
+
+.. list-table:: Power by kind of cell
+   :header-rows: 1
+
+   * - Kind of cell
+     - ccm 1.1
+     - ccm 1.2
+     - ccm5
+     - ccm5 1.2
+   * - SRAM macros, the kit's view
+     - 22.56 mW (8)
+     - 2.09 mW (8)
+     - 22.72 mW (8)
+     - 1.77 mW (8)
+   * - SRAM macros, 3 mW each added by the specification
+     - 24.00 mW (8)
+     - 24.00 mW (8)
+     - 24.00 mW (8)
+     - 24.00 mW (8)
+   * - Registers
+     - 5.83 mW (10,159)
+     - 5.46 mW (10,168)
+     - 5.13 mW (7,527)
+     - 4.43 mW (7,536)
+   * - Clock tree buffers
+     - 3.17 mW (677)
+     - 3.05 mW (680)
+     - 2.69 mW (700)
+     - 2.12 mW (513)
+   * - Logic and repair buffers
+     - 2.64 mW (38,870)
+     - 2.71 mW (41,828)
+     - 3.95 mW (28,763)
+     - 3.03 mW (29,925)
+   * - Hold buffers, included in the row above
+     - 0.27 mW (3,990)
+     - 0.37 mW (7,401)
+     - 0.27 mW (4,443)
+     - 0.28 mW (5,197)
+   * - Clock gates
+     - 0.21 mW (190)
+     - 0.21 mW (198)
+     - 0.15 mW (138)
+     - 0.16 mW (146)
+   * - Total
+     - 58.41 mW
+     - 37.51 mW
+     - 58.65 mW
+     - 35.49 mW
+
+.. list-table:: Power by unit, without the SRAM macros
+   :header-rows: 1
+
+   * - Unit
+     - ccm 1.1
+     - ccm 1.2
+     - ccm5
+     - ccm5 1.2
+   * - Banks
+     - 0.58 mW (3,094)
+     - 0.21 mW (3,147)
+     - 0.59 mW (3,096)
+     - 0.17 mW (3,151)
+   * - Lanes with a second phase
+     - none
+     - none
+     - 5.59 mW (12,865)
+     - 4.47 mW (12,972)
+   * - Lanes with one phase
+     - 5.08 mW (27,143)
+     - 5.07 mW (26,996)
+     - 0.41 mW (3,133)
+     - 0.41 mW (3,136)
+   * - Matrix
+     - 1.06 mW (5,299)
+     - 1.06 mW (5,090)
+     - 0.72 mW (5,015)
+     - 0.73 mW (5,137)
+   * - Clock tree
+     - 3.17 mW (677)
+     - 3.05 mW (680)
+     - 2.69 mW (700)
+     - 2.12 mW (513)
+   * - Other
+     - 1.96 mW (13,683)
+     - 2.04 mW (16,961)
+     - 1.92 mW (12,319)
+     - 1.82 mW (13,211)
+
+.. list-table:: Mean toggle rate of the lanes' pins
+   :header-rows: 1
+
+   * - Pins
+     - ccm 1.1
+     - ccm 1.2
+     - ccm5
+     - ccm5 1.2
+   * - Lanes with a second phase
+     - none
+     - none
+     - 274.9 M/s
+     - 241.0 M/s
+   * - Lanes with a second phase, x interpolators
+     - none
+     - none
+     - 242.7 M/s
+     - 159.3 M/s
+   * - Lanes with a second phase, y interpolators
+     - none
+     - none
+     - 218.5 M/s
+     - 142.3 M/s
+   * - Lanes with one phase
+     - 143.6 M/s
+     - 143.7 M/s
+     - 114.5 M/s
+     - 114.2 M/s
+   * - Lanes with one phase, x interpolators
+     - 79.5 M/s
+     - 80.1 M/s
+     - 46.4 M/s
+     - 45.8 M/s
+   * - Lanes with one phase, y interpolators
+     - 40.5 M/s
+     - 40.8 M/s
+     - 27.4 M/s
+     - 27.1 M/s
+
+.. list-table:: Power by clock branch
+   :header-rows: 1
+
+   * - Branch
+     - ccm 1.1
+     - ccm 1.2
+     - ccm5
+     - ccm5 1.2
+   * - Registers on every clk edge
+     - 0.44 mW (348)
+     - 0.45 mW (357)
+     - 0.66 mW (325)
+     - 0.63 mW (334)
+   * - Registers on every edge of the control clock
+     - 0.02 mW (22)
+     - 0.01 mW (22)
+     - 0.01 mW (22)
+     - 0.01 mW (22)
+   * - Registers behind a clock gate
+     - 5.38 mW (9,789)
+     - 4.99 mW (9,789)
+     - 4.45 mW (7,180)
+     - 3.78 mW (7,180)
+   * - Tree buffers at the full rate, to the macros
+     - 0.21 mW (16)
+     - 0.10 mW (8)
+     - 0.21 mW (16)
+     - 0.10 mW (8)
+   * - Tree buffers at the full rate, to registers and gates
+     - 0.70 mW (54)
+     - 0.84 mW (88)
+     - 0.84 mW (114)
+     - 0.66 mW (75)
+   * - Tree buffers on the control clock
+     - 0.05 mW (22)
+     - 0.03 mW (13)
+     - 0.06 mW (16)
+     - 0.04 mW (21)
+   * - Tree buffers behind a clock gate
+     - 2.21 mW (585)
+     - 2.07 mW (571)
+     - 1.58 mW (554)
+     - 1.32 mW (409)
+   * - Clock gates
+     - 0.21 mW (190)
+     - 0.21 mW (198)
+     - 0.15 mW (138)
+     - 0.16 mW (146)
+   * - SRAM macros, the kit's view, by the rate at their clock pins
+     - 22.56 mW (8), clock pins at 2,000 M/s
+     - 2.09 mW (8), clock pins at 88 to 107 M/s
+     - 22.72 mW (8), clock pins at 2,000 M/s
+     - 1.77 mW (8), clock pins at 61 to 74 M/s
+
+.. list-table:: Hold buffers on scan hops
+   :header-rows: 1
+
+   * - Buffers
+     - ccm 1.1
+     - ccm 1.2
+     - ccm5
+     - ccm5 1.2
+   * - Scan hops from a flop
+     - 10,143
+     - 10,152
+     - 7,511
+     - 7,520
+   * - Scan hops from a flop through hold buffers
+     - 806
+     - 884
+     - 550
+     - 577
+   * - Hold buffers on scan hops
+     - 0.05 mW (1,076)
+     - 0.07 mW (1,254)
+     - 0.06 mW (746)
+     - 0.05 mW (736)
+   * - Hold buffers on scan hops that drive only scan inputs
+     - 0.05 mW (1,000)
+     - 0.06 mW (1,132)
+     - 0.06 mW (709)
+     - 0.05 mW (703)
+   * - Hold buffers between a scan input port and its first flop
+     - 0.02 mW (43)
+     - 0.02 mW (47)
+     - 0.02 mW (51)
+     - 0.03 mW (54)
+   * - Hold buffers elsewhere
+     - 0.20 mW (2,871)
+     - 0.28 mW (6,100)
+     - 0.18 mW (3,646)
+     - 0.20 mW (4,407)
+   * - Other buffers and inverters on scan hops
+     - 0.04 mW (430)
+     - 0.04 mW (482)
+     - 0.13 mW (340)
+     - 0.14 mW (416)
+
+.. list-table:: Registers on every clk edge in ccm 1.1, by name (5 of 49 groups)
+   :header-rows: 1
+   :widths: 46 10 14 14 16
+
+   * - Register group
+     - Registers
+     - Power
+     - Share of these registers' power
+     - Mean D toggle rate
+   * - ``g_lane.u_lane.pixel_valid``
+     - 90
+     - 0.104 mW
+     - 23.8%
+     - 0.2 M/s
+   * - ``core_reset``
+     - 23
+     - 0.029 mW
+     - 6.7%
+     - 0.1 M/s
+   * - ``u_queue.read_low``
+     - 20
+     - 0.027 mW
+     - 6.2%
+     - 44.0 M/s
+   * - ``u_queue.write_select``
+     - 20
+     - 0.027 mW
+     - 6.1%
+     - 44.0 M/s
+   * - ``u_queue.read_high``
+     - 20
+     - 0.027 mW
+     - 6.1%
+     - 44.0 M/s
+
+.. list-table:: Registers on every clk edge in ccm 1.2, by name (5 of 51 groups)
+   :header-rows: 1
+   :widths: 46 10 14 14 16
+
+   * - Register group
+     - Registers
+     - Power
+     - Share of these registers' power
+     - Mean D toggle rate
+   * - ``g_lane.u_lane.pixel_valid``
+     - 90
+     - 0.103 mW
+     - 23.1%
+     - 0.2 M/s
+   * - ``core_reset``
+     - 23
+     - 0.029 mW
+     - 6.5%
+     - 0.1 M/s
+   * - ``u_queue.read_low``
+     - 20
+     - 0.027 mW
+     - 6.1%
+     - 44.0 M/s
+   * - ``u_queue.write_select``
+     - 20
+     - 0.027 mW
+     - 6.0%
+     - 44.0 M/s
+   * - ``u_queue.read_high``
+     - 20
+     - 0.026 mW
+     - 5.9%
+     - 44.0 M/s
+
+.. list-table:: Registers on every clk edge in ccm5, by name (5 of 50 groups)
+   :header-rows: 1
+   :widths: 46 10 14 14 16
+
+   * - Register group
+     - Registers
+     - Power
+     - Share of these registers' power
+     - Mean D toggle rate
+   * - ``g_lane.u_lane.phase_second``
+     - 48
+     - 0.149 mW
+     - 22.6%
+     - 610.9 M/s
+   * - ``g_lane.u_lane.pixel_valid``
+     - 55
+     - 0.139 mW
+     - 21.0%
+     - 610.9 M/s
+   * - ``g_line.valid``
+     - 15
+     - 0.036 mW
+     - 5.4%
+     - 610.9 M/s
+   * - ``core_reset``
+     - 19
+     - 0.024 mW
+     - 3.6%
+     - 0.1 M/s
+   * - ``g_bank.u_addr.ram_ce``
+     - 8
+     - 0.021 mW
+     - 3.2%
+     - 613.4 M/s
+
+.. list-table:: Registers on every clk edge in ccm5 1.2, by name (5 of 52 groups)
+   :header-rows: 1
+   :widths: 46 10 14 14 16
+
+   * - Register group
+     - Registers
+     - Power
+     - Share of these registers' power
+     - Mean D toggle rate
+   * - ``g_lane.u_lane.phase_second``
+     - 48
+     - 0.143 mW
+     - 22.7%
+     - 610.9 M/s
+   * - ``g_lane.u_lane.pixel_valid``
+     - 55
+     - 0.138 mW
+     - 21.9%
+     - 610.9 M/s
+   * - ``g_line.valid``
+     - 15
+     - 0.037 mW
+     - 5.8%
+     - 610.9 M/s
+   * - ``core_reset``
+     - 19
+     - 0.024 mW
+     - 3.8%
+     - 0.1 M/s
+   * - ``u_indexer.next_column``
+     - 16
+     - 0.021 mW
+     - 3.3%
+     - 37.6 M/s
+

@@ -37,6 +37,17 @@ RELEASES = {
                 "except the openings at the signal pins, and M7 outside the reserved bands",
         ".v": "final netlist with scan chains, without tap and filler cells, with the top module named ccm5",
     }),
+    "ccm-lp": ("ccm", "release 1.2 of ccm", {
+        ".lef": "abstract: outline, signal pins, M8 supply pins and the obstructions on M1 to M7 as in release 1.1; "
+                "the implant layers' obstructions follow the new placement",
+    }),
+    "ccm5-lp": ("ccm5", "release 1.2 of ccm5", {
+        ".gds": "layout of the block under the top cell ccm5, with the cells as instances and the SRAM macros as "
+                "outlines",
+        ".lef": "abstract: outline, signal pins, M8 supply pins and the obstructions on M1 to M7 as in ccm5; the "
+                "implant layers' obstructions follow the new placement",
+        ".v": "final netlist with scan chains, without tap and filler cells, with the top module named ccm5",
+    }),
 }
 
 
