@@ -805,9 +805,9 @@ with::
 
 where ``SIGNOFF5`` is the build folder of that clone. Both goals are met:
 37.51 mW against 45.5 mW for ``ccm-lp`` and 35.49 mW against 43.0 mW for
-``ccm5-lp``. The macros' clock now runs in 5% of the cycles at nine lanes and
-3.0 to 3.7% at five. What remains is mostly the specification's fixed 24 mW for the
-macros, and the standard cells, which the measures moved little: the lanes'
+``ccm5-lp``. The macros' clock now runs in 4.4 to 5.4% of the cycles at nine
+lanes and 3.0 to 3.7% at five. What remains is mostly the specification's fixed
+24 mW for the macros, and the standard cells, which the measures moved little: the lanes'
 registers are clocked for every pixel, and the hold repair of the new layout
 of ``ccm`` took 7,401 buffers in place of 3,990, although they draw only 0.37
 mW.
