@@ -1177,3 +1177,52 @@ mW.
      - 3.3%
      - 37.6 M/s
 
+
+Streaming window and placement estimate
+---------------------------------------
+
+Sign-off's power check can count the activity over a window of the workload
+run alone. ``make stream-power`` writes a configuration beside its output that
+includes the level's own and adds the window from ``stream_begin_ns`` to
+``stream_end_ns``, the figures that the workload run prints, and runs ``signoff
+run --only power`` on the level's build. The 4,096 pixels of the workload all
+stream inside the window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Window
+     - Power in the window
+     - Energy per pixel in the window
+     - Energy per pixel, whole run
+   * - ``ccm`` 1.1 (``signoff-5`` build)
+     - 4,095 ns
+     - 70.98 mW
+     - 70.96 pJ
+     - 132.8 pJ
+   * - ``ccm`` 1.2
+     - 4,095 ns
+     - 50.75 mW
+     - 50.73 pJ
+     - 85.3 pJ
+   * - ``ccm5`` (``signoff-5`` build)
+     - 8,190 ns
+     - 65.04 mW
+     - 130.04 pJ
+     - 192.0 pJ
+   * - ``ccm5`` 1.2
+     - 8,190 ns
+     - 41.04 mW
+     - 82.06 pJ
+     - 116.2 pJ
+
+``make placed-power`` estimates the placed layout's power with the workload's
+own activity: it simulates the workload on the placed netlist, reads the dump
+into the timer with placement parasitics at TT and adds 3 mW for each macro.
+On the final release 1.2 builds it read 34.68 mW for ``ccm`` and 33.63 mW for
+``ccm5`` over the whole run (46.18 and 38.64 mW over the window), against
+sign-off's 37.51 and 35.49 mW on the routed layouts. The placed design has no
+clock tree yet, which accounts for most of the difference (3.26 and 2.28 mW of
+clock power at sign-off). The trials of the measures were judged on their
+final layouts, since the estimate was built after them.
