@@ -34,3 +34,16 @@ ccm5-signoff-1,2026-12-21 22:38,make ccm5-views-update ccm5-signoff,copies of co
 signoff-4,2026-12-21 23:54,make signoff SIGNOFF_ARGS=--record (clean clone of 1924bd5),release 1.0 and 1.1 and derivative ccm5,9 and 5,GDS and full sign-off of ccm and ccm-eco and ccm5,42640 / 42473 / 30028,7713 / 7746 / 5708,33.8 / 33.8 / 46.1,0.0,10.1 / 10.1 / 10.2,0,0 outside stock classes,signoff.rst
 release-3,2026-12-22 00:17,signoff run signoff/ccm5.toml --release -j 4 (same clone),derivative ccm5,5,release sign-off,30028,5708,46.1,0.0,10.2,0,0 outside stock classes,signoff.rst
 signoff-5,2026-12-22 02:28,make signoff SIGNOFF_ARGS=--record (clean clone of 6a6652c),release 1.0 and 1.1 and derivative ccm5,9 and 5,GDS and full sign-off of ccm and ccm-eco and ccm5,42640 / 42473 / 30028,7713 / 7746 / 5708,33.8 / 33.8 / 46.1,0.0,10.1 / 10.1 / 10.2,0,0 outside stock classes,signoff.rst
+trial-m1-ccm,2026-12-22 03:20,make ccm-lp-final BUILD=build/trial-m1 LP_MEASURES=lp/macro_gate.patch lp/lane_pairs.patch; signoff run --only power,release 1.2 trial: macro gates,9,final layout and power (46.76 mW),,,,,,0,0,release_1_2.rst
+trial-m2-ccm,2026-12-22 02:58,make ccm-lp-final (macro gates behind an ICGx1 and a buffer; lane gates; pairs); signoff run --only power,release 1.2 trial: macro gates and lane gates,9,final layout and power (47.00 mW),,,31.9,0.0,10.0,0,0,release_1_2.rst
+trial-m1-ccm5,2026-12-22 03:32,make ccm5-lp-final BUILD=build/trial-m1 LP_MEASURES=lp/macro_gate.patch; signoff run --only power,release 1.2 trial: macro gates,5,final layout and power (43.09 mW),,,,,,0,0,release_1_2.rst
+trial-m15-ccm5,2026-12-22 03:20,make ccm5-lp-final BUILD=build/trial-m15 LP_MEASURES=lp/macro_gate.patch lp/lane_pairs.patch; signoff run --only power,release 1.2 trial: macro gates and pairs,5,final layout and power (41.97 mW),,,,,,0,0,release_1_2.rst
+trial-m125-ccm5,2026-12-22 03:05,make ccm5-lp-final (macro gates; lane gates; pairs); signoff run --only power,release 1.2 trial: macro gates and lane gates and pairs,5,final layout and power (42.26 mW),,,33.7,0.0,10.4,0,0,release_1_2.rst
+trial-r-ccm,2026-12-22 03:25,make ccm-lp-final BUILD=build/trial-r LP_MEASURES=lp/macro_gate.patch lp/lane_pairs.patch lp/read_reuse.patch; signoff run --only power,release 1.2 trial: macro gates and read reuse,9,final layout and power (37.40 mW),,,,,,0,0,release_1_2.rst
+ccm5-lp-signoff-0,2026-12-22 03:55,make ccm5-lp-signoff SIGNOFF_ARGS=--record,macro gates and pairs and read reuse,5,full sign-off: FAIL gatesim 12 of 24 from one random start,30203,,64.6,0.0,10.1,0,0 outside stock classes,release_1_2.rst
+ccm-lp-signoff-1,2026-12-22 04:50,make ccm-lp-signoff SIGNOFF_ARGS=--record,release 1.2 with the settle mark,9,GDS and full sign-off (SIGNOFF PASS; 37.51 mW),42639,8046.6,23.7,0.0,10.3,0,0 outside stock classes,release_1_2.rst
+ccm5-lp-signoff-1,2026-12-22 04:48,make ccm5-lp-signoff SIGNOFF_ARGS=--record,release 1.2 with the settle mark,5,GDS and full sign-off (SIGNOFF PASS; 35.49 mW),30304,5758.2,22.0,0.0,10.0,0,0 outside stock classes,release_1_2.rst
+ci-4,2026-12-22 05:24,bash .ci/run (clean clone of 34a67f7; empty HOME),five levels,9 and 5,17 CI steps (17 passed; 14 min 19 s),,,,,,,,signoff.rst
+signoff-6,2026-12-22 06:36,make signoff (clean clone of 4ec3105; second pass after the disk filled),releases 1.0 1.1 and 1.2 and derivative ccm5,9 and 5,GDS and full sign-off of ccm and ccm-eco and ccm5 and ccm-lp and ccm5-lp (all SIGNOFF PASS),42640 / 42473 / 30028 / 42639 / 30304,7713 / 7746 / 5708 / 8047 / 5758,33.8 / 33.8 / 46.1 / 23.7 / 22.0,0.0,10.1 / 10.1 / 10.2 / 10.3 / 10.0,0,0 outside stock classes,signoff.rst
+release-4,2026-12-22 06:34,signoff run signoff/ccm5_lp.toml --release -j 4 (same clone),release 1.2 of ccm5,5,release sign-off (SIGNOFF PASS),30304,5758,22.0,0.0,10.0,0,0 outside stock classes,signoff.rst
+release-5,2026-12-22 06:40,signoff run signoff/ccm_lp.toml --release -j 4 (same clone),release 1.2 of ccm,9,release sign-off (SIGNOFF PASS),42639,8047,23.7,0.0,10.3,0,0 outside stock classes,signoff.rst

@@ -1,6 +1,52 @@
 Sign-off from a clean checkout
 ==============================
 
+Release 1.2 and the three earlier levels
+----------------------------------------
+
+In a fresh clone of commit 4ec3105, with a locked copy beside it, ``make
+signoff`` built and signed off all five levels in three lanes side by side:
+1.0 and then the 1.1 ECO, ``ccm5`` and then ``ccm5-lp``, and ``ccm-lp``, each
+sign-off with four jobs and followed by the project's own scripts. On its first
+pass ``ccm``, ``ccm5``, ``ccm-lp`` and ``ccm5-lp`` gave ``SIGNOFF PASS``, and
+``ccm-eco`` ended with ``ERROR`` in ``mutants`` and ``drc`` when the disk filled
+(``No space left on device``). Scratch folders of earlier trials were removed
+and ``make signoff`` ran again in the same clone (run ``signoff-6``, 44 minutes;
+every layout was already built, so only the sign-off runs and scripts ran):
+
+- ``SIGNOFF PASS ccm: 30 passed; not applicable: frozen, antenna, levels, faults``
+- ``SIGNOFF PASS ccm-eco: 31 passed; not applicable: antenna, levels, faults``
+- ``SIGNOFF PASS ccm5: 30 passed; not applicable: frozen, antenna, levels, faults``
+- ``SIGNOFF PASS ccm-lp: 30 passed; not applicable: frozen, antenna, levels, faults``
+- ``SIGNOFF PASS ccm5-lp: 30 passed; not applicable: frozen, antenna, levels, faults``
+
+The make command ended with status 0, and the own scripts passed on every
+level: floorplan and chain checks, clock report, M7 bands, SLVT share, the
+static drop, the four-state reset simulation on the RTL and the final netlist,
+the scan shift through every chain of the final netlist and, for the derived
+levels, the register fanout of the final layout. The ``record`` check passed on
+all five, so ``runs/signoff.csv`` did not change. The final DEF of ``ccm``,
+``ccm-eco`` and ``ccm5`` and the final netlist of ``ccm5`` are the same files
+as in ``signoff-5``, although the flow scripts and the functional constraints
+changed for release 1.2, and the final DEFs of ``ccm-lp`` and ``ccm5-lp`` are
+those of the working builds that the run record "Release 1.2: power recovery"
+describes.
+
+In the same clone, ``signoff run signoff/ccm5_lp.toml --release`` gave
+``SIGNOFF PASS ccm5-lp: 30 passed`` (run ``release-4``) and ``signoff run
+signoff/ccm_lp.toml --release`` gave ``SIGNOFF PASS ccm-lp: 30 passed`` (run ``release-5``). At
+a release the second bench of own cases does not count, so the mutant and
+coverage figures there are those of the locked bench alone (mutants 93.3% of
+30 at nine lanes and 90.0% at five, against the bar of 85%). At five lanes the
+reset value of the read reuse's mark is then a survivor, which only the own
+case ``reset_in_read`` catches.
+
+A clean clone of commit 34a67f7 ran ``.ci/run`` with an empty ``HOME`` in 14
+minutes 19 seconds, and all 17 steps passed, among them the lock, design,
+bench, mutant and coverage checks of ``ccm-lp`` and ``ccm5-lp``, their early
+constraint checks on their syntheses, the ``NODES_Y`` case and the read reuse
+cases (run ``ci-4``).
+
 Derivative ccm5 and both releases
 ---------------------------------
 
