@@ -1226,3 +1226,31 @@ sign-off's 37.51 and 35.49 mW on the routed layouts. The placed design has no
 clock tree yet, which accounts for most of the difference (3.26 and 2.28 mW of
 clock power at sign-off). The trials of the measures were judged on their
 final layouts, since the estimate was built after them.
+
+Sign-off
+--------
+
+A clean checkout of commit 4ec3105 gave ``SIGNOFF PASS`` for ``ccm-lp`` and
+``ccm5-lp`` in ``make signoff``, beside the three earlier levels, and in
+``signoff run --release`` (runs ``signoff-6``, ``release-4`` and ``release-5``;
+run record "Sign-off from a clean checkout"). Its figures are those of
+``ccm-lp-signoff-1`` and ``ccm5-lp-signoff-1`` above, and the final layouts are
+the same files. ``make ccm-lp-equivalence`` and ``make ccm5-lp-equivalence``
+proved the placed and final netlists of both equal to their patched RTL, and
+``make ccm-lp-handoff`` and ``make ccm5-lp-handoff`` built both sets, nine files
+each.
+
+Not checked
+-----------
+
+Every SRAM figure rests on the kit's typical-only view and is an estimate, and
+the 24 mW that the specification adds for the macros is fixed. The activity of
+every power figure comes from a simulation without cell delays, so glitch power
+is left out. The measures were judged on final layouts, one build each, so a
+difference of a few tenths of a milliwatt between two trials also holds the
+tree builder's own variation (the ``ccm5`` clock tree ranged from 2.17 to
+2.63 mW over the trials). Mutants on logic that only saves power, such as a
+macro gate's enable stuck at 1 or the reuse compare stuck at 0, leave every
+port unchanged, so no test can catch them. The unbuffered hold of the AXI4-Lite
+outputs at the chip's master was not measured for 1.2.
+
