@@ -156,14 +156,18 @@ $(eval $(call lp_level,ccm5-lp,CCM5_LP,$(CCM5_PATCHES),ccm5,211.776 151.200,sign
 
 # Measure power over the streaming window alone, from the workload's own activity in that window
 # A configuration beside the output folder takes the level's own and adds the window, so that the level's own power
-# figure stays the whole run's. STREAM_BUILD names the build folder that the level's configuration reads.
+# figure stays the whole run's. STREAM_BUILD names the build folder that the level's configuration reads. The window's
+# ends are TOML values, a time in ns or the name of a figure that the run prints: STREAM_FROM=0
+# STREAM_TO='"stream_begin_ns"' gives the grid load before the stream.
 STREAM_CONFIG ?= signoff/ccm_lp.toml
 STREAM_BUILD ?= $(BUILD)/ccm-lp
 STREAM_OUT ?= $(BUILD)/stream-power
+STREAM_FROM ?= "stream_begin_ns"
+STREAM_TO ?= "stream_end_ns"
 .PHONY: stream-power
 stream-power:
 	@mkdir -p $(dir $(STREAM_OUT))
-	printf 'include = "%s"\n\n[power]\nfrom_ns = "stream_begin_ns"\nto_ns = "stream_end_ns"\n' $(STREAM_CONFIG) \
+	printf 'include = "%s"\n\n[power]\nfrom_ns = %s\nto_ns = %s\n' $(STREAM_CONFIG) '$(STREAM_FROM)' '$(STREAM_TO)' \
 	  > $(STREAM_OUT).toml
 	signoff run $(STREAM_OUT).toml --only power -D build=$(STREAM_BUILD) -j $(SIGNOFF_JOBS) --out $(STREAM_OUT) \
 	  > $(STREAM_OUT).log 2>&1; status=$$?; grep -h "power\|SIGNOFF" $(STREAM_OUT).log; exit $$status
