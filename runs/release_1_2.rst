@@ -1217,6 +1217,14 @@ stream inside the window.
      - 82.06 pJ
      - 116.2 pJ
 
+The grid load before the stream, from 0 to ``stream_begin_ns`` (5,174.5 ns:
+both resets, the register writes and the 135 node commits, with no pixel), was
+measured the same way with ``STREAM_FROM=0 STREAM_TO='"stream_begin_ns"'`` on the
+builds of ``signoff-6``. It took 48.39 mW for ``ccm`` 1.1 and 48.42 mW for
+``ccm5``, nearly all of it the macros (46.55 mW), and 26.94 and 26.67 mW in
+release 1.2, where the macros' clock runs only for the writes (25.10 mW, the
+fixed 24 mW and the kit's leakage and writes).
+
 ``make placed-power`` estimates the placed layout's power with the workload's
 own activity: it simulates the workload on the placed netlist, reads the dump
 into the timer with placement parasitics at TT and adds 3 mW for each macro.
