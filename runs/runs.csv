@@ -47,3 +47,4 @@ ci-4,2026-12-22 05:24,bash .ci/run (clean clone of 34a67f7; empty HOME),five lev
 signoff-6,2026-12-22 06:36,make signoff (clean clone of 4ec3105; second pass after the disk filled),releases 1.0 1.1 and 1.2 and derivative ccm5,9 and 5,GDS and full sign-off of ccm and ccm-eco and ccm5 and ccm-lp and ccm5-lp (all SIGNOFF PASS),42640 / 42473 / 30028 / 42639 / 30304,7713 / 7746 / 5708 / 8047 / 5758,33.8 / 33.8 / 46.1 / 23.7 / 22.0,0.0,10.1 / 10.1 / 10.2 / 10.3 / 10.0,0,0 outside stock classes,signoff.rst
 release-4,2026-12-22 06:34,signoff run signoff/ccm5_lp.toml --release -j 4 (same clone),release 1.2 of ccm5,5,release sign-off (SIGNOFF PASS),30304,5758,22.0,0.0,10.0,0,0 outside stock classes,signoff.rst
 release-5,2026-12-22 06:40,signoff run signoff/ccm_lp.toml --release -j 4 (same clone),release 1.2 of ccm,9,release sign-off (SIGNOFF PASS),42639,8047,23.7,0.0,10.3,0,0 outside stock classes,signoff.rst
+ci-5,2026-12-22 07:10,bash .ci/run (clean clone of 4a7edf7; empty HOME),five levels,9 and 5,17 CI steps (17 passed; 14 min 22 s),,,,,,,,signoff.rst

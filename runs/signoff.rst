@@ -45,7 +45,9 @@ A clean clone of commit 34a67f7 ran ``.ci/run`` with an empty ``HOME`` in 14
 minutes 19 seconds, and all 17 steps passed, among them the lock, design,
 bench, mutant and coverage checks of ``ccm-lp`` and ``ccm5-lp``, their early
 constraint checks on their syntheses, the ``NODES_Y`` case and the read reuse
-cases (run ``ci-4``).
+cases (run ``ci-4``). The same run on a clean clone of commit 4a7edf7, after the
+records and documents of this release, passed all 17 steps in 14 minutes 22
+seconds (run ``ci-5``).
 
 Derivative ccm5 and both releases
 ---------------------------------
