@@ -291,7 +291,7 @@ Case for the ``NODES_Y`` survivor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``nodes_y_14`` is a case of the project's own, written beside the locked cases
-by ``tests/extra_cases.py`` with the locked generator's helpers and model. It
+by ``tests/extra_cases.py`` with the locked generator's functions and model. It
 loads a grid of 2 x 12 x 2 nodes, writes ``GRID`` as ``0x00000E01`` and
 ``CELL`` as ``0x000F0102``, which read back as ``0x00020C02`` and
 ``0x000B0102``, and streams one frame of 4 x 28 pixels. Its last six rows lie
