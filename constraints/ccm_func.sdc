@@ -1,6 +1,11 @@
 # Functional mode
 
+# Core clock period in ps, 1000 unless the level sets CCM_CORE_PERIOD_PS
+# Every figure below that stands for one core period follows it.
 set core_period 1000
+if {[info exists ::env(CCM_CORE_PERIOD_PS)]} {
+  set core_period $::env(CCM_CORE_PERIOD_PS)
+}
 set control_edges {1 2 5}
 source [file join [file dirname [info script]] ccm_clocks.sdc]
 
@@ -51,17 +56,6 @@ set_input_delay {*}$control_clock -min 0 $control_in
 set_output_delay {*}$control_clock -max 1100 $control_out
 set_output_delay {*}$control_clock -min 0 $control_out
 
-# AXI4-Lite handshakes behind the control settle mark, from release 1.2
-# The mark is a clk register that clears only while both resets hold ctl_clk still and sets only at a ctl_clk edge,
-# so its change reaches the next ctl_clk edge two clk cycles later. Setup counts two launch cycles, and hold the first.
-# Builds without the mark have no such paths.
-set settle_mark [get_cells -quiet -hierarchical control_settled*]
-if {[llength $settle_mark] > 0} {
-  set settle_ports [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid}]
-  set_multicycle_path -setup 2 -start -from $settle_mark -to $settle_ports
-  set_multicycle_path -hold 1 -start -from $settle_mark -to $settle_ports
-}
-
 # Scan and test ports
 set test_in [get_ports {scan_in[*] scan_en test_mode}]
 set_input_delay {*}$core_clock -max 500 $test_in
@@ -76,6 +70,6 @@ set_input_delay -clock clk -min 0 [get_ports {rst_n ctl_rst_n}]
 set_output_delay {*}$control_clock -max 500 [get_ports ctl_clk_out]
 set_output_delay {*}$control_clock -min 0 [get_ports ctl_clk_out]
 # rst_n and ctl_rst_n are asynchronous and reach only the first stage of their two-register synchronizers, so their path is bounded to one core period without clock latency in place of a setup check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ctl_rst_n}]
 # The synchronizers take the resets at any time, so there is no hold requirement on them.
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

@@ -16,10 +16,16 @@ proc stage_file {name extension} {
 
 # Read the constraints, and stop on any object that they name and the design lacks
 proc read_constraints {} {
-  if {![file exists $::sdc_file]} {
-    stop_flow "constraints $::sdc_file not found"
+  set ::sdc_log ""
+  foreach file [concat [list $::sdc_file] $::sdc_extra] {
+    if {![file exists $file]} {
+      stop_flow "constraints $file not found"
+    }
+    if {[catch {tee -variable ::sdc_file_log [list read_sdc $file]} message]} {
+      stop_flow "constraints $file stopped: $message"
+    }
+    append ::sdc_log $::sdc_file_log
   }
-  tee -variable ::sdc_log [list read_sdc $::sdc_file]
   set misses [regexp -all -line -inline {.*(?:not found|matched nothing|no match|does nothing).*} $::sdc_log]
   if {[llength $misses] > 0} {
     stop_flow "constraints name objects that the design lacks:\n[join $misses \n]"

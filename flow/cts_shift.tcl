@@ -5,6 +5,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 # Time the shift mode, in which the reset inputs are data and keep their hold checks
 # The functional constraints leave those paths without hold, so the functional repair would not see them.
 set sdc_file [file join $root_dir constraints ccm_shift.sdc]
+set sdc_extra {}
 open_stage 8_1_tree {SS FF}
 
 # Print hold at both corners, in ps

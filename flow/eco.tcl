@@ -22,6 +22,7 @@ read_spef [file join $layout_dir $eco_from.spef]
 set ::clock_tree_built 1
 set ::sdc_scan_en_free 0
 set sdc_file [file join $root_dir constraints ccm_$mode.sdc]
+set sdc_extra [expr {$mode eq "func" ? $func_sdc_extra : {}}]
 read_constraints
 set block [ord::get_db_block]
 set tag [string tolower ${mode}_$corner]

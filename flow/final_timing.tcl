@@ -28,6 +28,7 @@ read_spef $spef_file
 # Read the mode's constraints once the wires are known, so that the port budgets count from the extracted mean arrival
 set ::clock_tree_built 1
 set sdc_file [file join $root_dir constraints ccm_$mode.sdc]
+set sdc_extra [expr {$mode eq "func" ? $func_sdc_extra : {}}]
 read_constraints
 
 # Write each mode's constraints for the hand-off

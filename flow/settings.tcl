@@ -15,6 +15,12 @@ set build_dir [setting_from_env BUILD [file join $root_dir build]]
 set layout_dir [setting_from_env LAYOUT_DIR [file join $build_dir layout]]
 set netlist [setting_from_env LAYOUT_NETLIST [file join $build_dir synth ccm.v]]
 set sdc_file [setting_from_env LAYOUT_SDC [file join $root_dir constraints ccm_func.sdc]]
+# Functional constraints of the level's own, read after the shared ones (release 1.2: the settle mark)
+set func_sdc_extra {}
+foreach name [setting_from_env FUNC_SDC_EXTRA {}] {
+  lappend func_sdc_extra [file join $root_dir $name]
+}
+set sdc_extra $func_sdc_extra
 set top_module ccm
 set threads 8
 

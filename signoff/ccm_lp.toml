@@ -32,7 +32,7 @@ built = "$build/layout/views/ccm_ff.lib"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ccm_func.sdc"]
+sdc = ["constraints/ccm_func.sdc", "constraints/ccm_settle.sdc"]
 
 [[mode]]
 name = "shift"
