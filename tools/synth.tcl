@@ -64,8 +64,13 @@ if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
 }
 read_rtl -top ccm {*}$sources
 
-# Read the functional constraints
+# Read the functional constraints, then the level's own (FUNC_SDC_EXTRA, from the repository's root)
 read_sdc -read_dir /opt/signoff [file join $root constraints ccm_func.sdc]
+if {[info exists ::env(FUNC_SDC_EXTRA)]} {
+  foreach name $::env(FUNC_SDC_EXTRA) {
+    read_sdc -read_dir /opt/signoff [file join $root $name]
+  }
+}
 
 # Leave room for layout
 # Synthesis takes a late derate 5% above the constraints' own, as room for what placement and routing lose.
