@@ -27,6 +27,7 @@ include tools/lp.mk
 include tools/nodes_y_case.mk
 include tools/placed_power.mk
 include tools/reuse_cases.mk
+include tools/settle_mark.mk
 
 # Check the reference model against hand-worked values
 model-test:
