@@ -131,11 +131,13 @@ $(1)-fanout: $(1)-final
 	  > $$($(2)_LAYOUT)/logs/fanout.log 2>&1; \
 	  status=$$$$?; grep "^register fanout" $$($(2)_LAYOUT)/logs/fanout.log || status=1; exit $$$$status
 
-# Build to GDS and views, sign off with the project's own scripts, and count the register fanout
+# Build to GDS and views, sign off with the project's own scripts, count the register fanout, and count the macros'
+# clock pulses and reads on the final netlist
 $(1)-signoff: $(1)-views
 	status=0; \
 	$$($(2)_MAKE) signoff-ccm || status=1; \
 	$$(MAKE) --no-print-directory $(1)-fanout || status=1; \
+	$$(MAKE) --no-print-directory $(1)-macro-counts-final || status=1; \
 	exit $$$$status
 
 # Draw the routed layout and the placed one
