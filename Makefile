@@ -28,6 +28,7 @@ include tools/nodes_y_case.mk
 include tools/placed_power.mk
 include tools/reuse_cases.mk
 include tools/settle_mark.mk
+include tools/macro_counts.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -48,7 +49,7 @@ early: $(LAYOUT_DIR)/7_placed.odb
 # Run every CI step and count the results
 ci:
 	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci ccm-lp-ci ccm5-lp-ci synth layout equivalence \
-	  early ccm-lp-early ccm5-lp-early nodes-y-case reuse-cases abstract-route abstract-route-closed
+	  early ccm-lp-early ccm5-lp-early nodes-y-case reuse-cases settle-mark macro-counts abstract-route abstract-route-closed
 
 # Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5 and release 1.2 of both blocks, each
 # with the project's own scripts
