@@ -2,6 +2,7 @@
 # Patched source copy of an ECO
 
 import argparse
+import fcntl
 import json
 import os
 import shutil
@@ -26,6 +27,11 @@ def main():
     dest = args.dest if args.dest.is_absolute() else ROOT / args.dest
     if not args.patch:
         fail("no patch given")
+
+    # Hold a lock beside the copy while it is built, since two makes may want the same copy at once
+    dest.parent.mkdir(parents=True, exist_ok=True)
+    lock = open(dest.with_name(dest.name + ".lock"), "w")
+    fcntl.flock(lock, fcntl.LOCK_EX)
 
     # Build the copy in a scratch folder beside it, so that the copy itself changes only where content does
     scratch = dest.with_name(dest.name + ".new")
@@ -109,6 +115,8 @@ def main():
                 removed += 1
     shutil.rmtree(scratch)
     print(f"eco source: {written} files written and {removed} removed in {dest}", flush=True)
+    fcntl.flock(lock, fcntl.LOCK_UN)
+    lock.close()
 
 
 if __name__ == "__main__":
