@@ -49,12 +49,18 @@ set_input_delay {*}$core_clock -max 500 [get_ports m_axis_tready]
 set_input_delay {*}$core_clock -min 0 [get_ports m_axis_tready]
 
 # AXI4-Lite on the control clock
+# A level may count the fabric's budget from ctl_clk_out, the forwarded clock that the fabric's registers take
+# (CCM_CONTROL_REFERENCE = forwarded, the speed grade ccm8k). The released levels count it from the mean ctl_clk arrival.
+set control_reference $control_clock
+if {[info exists ::env(CCM_CONTROL_REFERENCE)] && $::env(CCM_CONTROL_REFERENCE) eq "forwarded"} {
+  set control_reference [list -clock ctl_clk_out]
+}
 set control_in [get_ports {s_axil_awaddr[*] s_axil_awvalid s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid s_axil_bready s_axil_araddr[*] s_axil_arvalid s_axil_rready}]
 set control_out [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
-set_input_delay {*}$control_clock -max 1100 $control_in
-set_input_delay {*}$control_clock -min 0 $control_in
-set_output_delay {*}$control_clock -max 1100 $control_out
-set_output_delay {*}$control_clock -min 0 $control_out
+set_input_delay {*}$control_reference -max 1100 $control_in
+set_input_delay {*}$control_reference -min 0 $control_in
+set_output_delay {*}$control_reference -max 1100 $control_out
+set_output_delay {*}$control_reference -min 0 $control_out
 
 # Scan and test ports
 set test_in [get_ports {scan_in[*] scan_en test_mode}]
