@@ -470,3 +470,57 @@ pulses of 2 to 11 cycles, the mark's changes against the ``ctl_clk`` edges at
 the rise and fall of the joint reset, scan shift and ``test_mode``, and the
 multicycle's ends, which give two ``clk`` cycles for setup and the same edge
 for hold in a two-cell timing session.
+
+Release 1.2 corrections
+-----------------------
+
+A reading of release 1.2 before its hand-off, against the specification and
+the sign-off records, found three faults in what had landed. None changes the
+function or the layouts of release 1.2, and the rows below give the case, the
+fix and the run that covers each. The run record "Release 1.2 corrections"
+holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - medium
+     - The settle mark's multicycle sat in the shared functional constraints
+       under a quiet match and a condition. A renamed mark (a retimed RTL or
+       another synthesis setting) would match nothing without a word, the five
+       AXI4-Lite handshake outputs would be timed as single-cycle paths, and
+       only an exception count one lower would show it. The premise of the
+       two cycles had no test.
+     - The exception moved into a constraint file of release 1.2, read only by
+       the 1.2 levels, which stops with an error when the mark or one of the
+       five outputs is missing. A bench checks the premise over random reset
+       sequences.
+     - ``make settle-mark``: the 1.1 synthesis stops on the file, and a copy
+       that sets the mark between ``ctl_clk`` edges fails the bench; sign-off
+       ``timing`` of ``ccm-lp`` and ``ccm5-lp`` with figures unchanged
+   * - C2
+     - medium
+     - The macro gate's enable stuck at 1 and the read reuse compare stuck at
+       0 leave every port output as it was, so no test could fail on the two
+       features that release 1.2 adds for power.
+     - A check counts each macro's clock pulses, reads and writes over the
+       workload and holds them to the model's counts, exactly.
+     - ``make macro-counts`` on both 1.2 copies and three faulty copies at
+       both lane counts (in CI); the final netlists in each 1.2 sign-off
+   * - C3
+     - low
+     - The README's building section and targets table stopped at release 1.1
+       and ``ccm5``, its open list kept a ``ccm5`` power sentence that release
+       1.2 made stale, and it did not say that releases 1.0, 1.1 and ``ccm5``
+       can take and drop an AXI4-Lite transfer after a joint power-up reset,
+       nor that the released constraints count the AXI4-Lite budget from the
+       mean ``ctl_clk`` arrival while the fabric takes ``ctl_clk_out``.
+     - The README names every 1.2 target, gives the 1.2 columns of the targets
+       table with the run of each figure, and lists both points as open.
+     - README; the run record "Release 1.2 corrections"

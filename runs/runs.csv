@@ -48,3 +48,8 @@ signoff-6,2026-12-22 06:36,make signoff (clean clone of 4ec3105; second pass aft
 release-4,2026-12-22 06:34,signoff run signoff/ccm5_lp.toml --release -j 4 (same clone),release 1.2 of ccm5,5,release sign-off (SIGNOFF PASS),30304,5758,22.0,0.0,10.0,0,0 outside stock classes,signoff.rst
 release-5,2026-12-22 06:40,signoff run signoff/ccm_lp.toml --release -j 4 (same clone),release 1.2 of ccm,9,release sign-off (SIGNOFF PASS),42639,8047,23.7,0.0,10.3,0,0 outside stock classes,signoff.rst
 ci-5,2026-12-22 07:10,bash .ci/run (clean clone of 4a7edf7; empty HOME),five levels,9 and 5,17 CI steps (17 passed; 14 min 22 s),,,,,,,,signoff.rst
+ccm5-lp-timing-1,2026-12-22 17:05,signoff run signoff/ccm5_lp.toml --only timing -j 4 (settle mark's constraint in its own file),release 1.2 of ccm5,5,sign-off timing group (8 of 8 checks passed; figures of ccm5-lp-signoff-1),30304,5758,22.0,0.0,10.0,,,release_1_2_corrections.rst
+ccm-lp-timing-1,2026-12-22 17:12,signoff run signoff/ccm_lp.toml --only timing -j 4 (settle mark's constraint in its own file),release 1.2 of ccm,9,sign-off timing group (8 of 8 checks passed; figures of ccm-lp-signoff-1),42639,8047,23.7,0.0,10.3,,,release_1_2_corrections.rst
+ccm8k-before-1,2026-12-22 17:20,make ccm8k-before (release 1.2 RTL synthesized and placed at 833 ps),release 1.2 of ccm at the grade's period,9,detailed placement (stage table),45900,,50.0,,,,,ccm8k.rst
+ccm-lp-signoff-2,2026-12-22 17:49,make ccm-lp-signoff (settle mark's constraint in its own file; rebuilt from an empty build folder),release 1.2 of ccm,9,GDS and full sign-off (SIGNOFF PASS; record 21 of 21; macro counts on the final netlist pass),42639,8046.6,23.7,0.0,10.3,0,0 outside stock classes,release_1_2_corrections.rst
+ccm5-lp-signoff-2,2026-12-22 18:06,make ccm5-lp-signoff (settle mark's constraint in its own file; rebuilt from an empty build folder),release 1.2 of ccm5,5,GDS and full sign-off (SIGNOFF PASS; record 21 of 21; macro counts on the final netlist pass),30304,5758.2,22.0,0.0,10.0,0,0 outside stock classes,release_1_2_corrections.rst
