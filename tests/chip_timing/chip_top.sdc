@@ -1,7 +1,11 @@
 # Chip constraints for the timing trial
 
-# Chip clock
-create_clock -name clk -period 1000 [get_ports clk]
+# Chip clock, 1000 ps unless CHIP_TIMING_PERIOD_PS gives the block's grade (833 for ccm8k)
+set chip_period 1000
+if {[info exists ::env(CHIP_TIMING_PERIOD_PS)] && $::env(CHIP_TIMING_PERIOD_PS) ne ""} {
+  set chip_period $::env(CHIP_TIMING_PERIOD_PS)
+}
+create_clock -name clk -period $chip_period [get_ports clk]
 
 # Control clock of the block
 # The block lets clk through on every second cycle and forwards it on ctl_clk_out, so the fabric clock is a
