@@ -29,6 +29,7 @@ include tools/placed_power.mk
 include tools/reuse_cases.mk
 include tools/settle_mark.mk
 include tools/macro_counts.mk
+include tools/k8_ports.mk
 
 # Check the reference model against hand-worked values
 model-test:

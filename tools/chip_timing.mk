@@ -5,6 +5,7 @@ STA ?= sta
 CHIP_TIMING_VIEWS ?= views/1.1
 CHIP_TIMING_CELL ?= ccm
 CHIP_TIMING_SDC ?= tests/chip_timing/chip_top.sdc
+CHIP_TIMING_PERIOD_PS ?=
 CHIP_TIMING_DIR := $(BUILD)/chip_timing
 CHIP_TIMING_CORNERS := ss ff
 
@@ -20,7 +21,7 @@ chip-timing:
 	  echo "chip-timing: $(CHIP_TIMING_CELL) from $(CHIP_TIMING_VIEWS) at $$corner"; \
 	  log=$(CHIP_TIMING_DIR)/$(CHIP_TIMING_CELL)_$$corner.log; \
 	  CHIP_TIMING_VIEWS=$(CHIP_TIMING_VIEWS) CHIP_TIMING_CELL=$(CHIP_TIMING_CELL) CHIP_TIMING_CORNER=$$corner \
-	    CHIP_TIMING_SDC=$(CHIP_TIMING_SDC) CHIP_TIMING_OUT=$(CHIP_TIMING_DIR) \
+	    CHIP_TIMING_SDC=$(CHIP_TIMING_SDC) CHIP_TIMING_OUT=$(CHIP_TIMING_DIR) CHIP_TIMING_PERIOD_PS=$(CHIP_TIMING_PERIOD_PS) \
 	    timeout 600 $(STA) -no_splash -exit tests/chip_timing/chip_timing.tcl > $$log 2>&1; \
 	  result=$$?; \
 	  grep "^chip-timing" $$log; \

@@ -18,7 +18,7 @@ LP_SDC := constraints/ccm_settle.sdc
 # Define the targets of one release 1.2 level
 # 1: level, 2: variable prefix, 3: patches under the power set, 4: cell name, 5: die width and height,
 # 6: sign-off configuration, 7: committed views folder, 8: the predecessor's committed abstract,
-# 9: the specification's patch
+# 9: the specification's patch and any later ones, 10: settings of the level's own for synthesis, layout and views
 define lp_level
 $(2)_BUILD := $$(BUILD)/$(1)
 $(2)_SRC := $$($(2)_BUILD)/src
@@ -32,9 +32,9 @@ $(2)_COMMITTED_VIEWS := $(7)/$(4).lef $(7)/$(4)_ss.lib $(7)/$(4)_ff.lib
 $(2)_VIEWS := $$(addprefix $$($(2)_VIEW_DIR)/,$(4).lef $(4).v $(4)_func.sdc $(4)_shift.sdc $(4)_ss.lib $(4)_ff.lib \
   $(4)_ss.spef $(4)_ff.spef)
 $(2)_VIEW_ENV := BUILD=$$($(2)_BUILD) LAYOUT_DIR=$$($(2)_LAYOUT) ROUTE_THREADS=$$(ROUTE_THREADS) VIEW_CELL=$(4) \
-  VIEW_TARGET=$(1)-views FUNC_SDC_EXTRA=$$(LP_SDC)
+  VIEW_TARGET=$(1)-views FUNC_SDC_EXTRA=$$(LP_SDC) $(10)
 $(2)_MAKE := $$(MAKE) --no-print-directory BUILD=$$($(2)_BUILD) SYNTH_LIST=$$($(2)_LIST) CHECKS_LIST=$$($(2)_LIST) \
-  SIGNOFF_CONFIG=$(6) LAYOUT_OUTLINE="$(5)" FUNC_SDC_EXTRA=$$(LP_SDC)
+  SIGNOFF_CONFIG=$(6) LAYOUT_OUTLINE="$(5)" FUNC_SDC_EXTRA=$$(LP_SDC) $(10)
 
 .PHONY: $(1)-source $(1)-synth $(1)-layout $(1)-final $(1)-gds $(1)-views $(1)-ci $(1)-early $(1)-signoff $(1)-fanout \
   $(1)-equivalence $(1)-handoff $(1)-abstract-check $(1)-views-update $(1)-port-timing $(1)-picture
