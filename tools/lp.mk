@@ -101,7 +101,7 @@ $(1)-abstract-check: $(1)-gds $$($(2)_VIEW_DIR)/$(4).lef $$($(2)_LAYOUT)/$(4)_ha
 	  --tech-lef $$(TECH_LEF) --bands 8 --cell $(4) || status=1; \
 	cmp -s $(8) $$($(2)_VIEW_DIR)/$(4).lef && echo "$(1) abstract: equal byte for byte to $(8)" || \
 	  echo "$(1) abstract: $$$$(diff $(8) $$($(2)_VIEW_DIR)/$(4).lef | grep -c '^[<>]') lines differ from $(8)"; \
-	$$(PYTHON) scripts/compare_lef.py $(8) $$($(2)_VIEW_DIR)/$(4).lef --obstructions M1 M2 M3 M4 M5 M6 M7 M8 \
+	$$(PYTHON) scripts/compare_lef.py $(8) $$($(2)_VIEW_DIR)/$(4).lef --obstructions M1 M2 M3 M4 M5 M6 M7 M8 --renamed $(4) \
 	  || status=1; \
 	$$(PYTHON_EXE) scripts/compare_gds.py $$($(2)_LAYOUT)/ccm.gds ccm $$($(2)_LAYOUT)/$(4)_handoff.gds $(4) || status=1; \
 	exit $$$$status
