@@ -95,6 +95,9 @@ def main():
     parser.add_argument("candidate", help="abstract LEF to compare with it")
     parser.add_argument("--obstructions", nargs="+", default=[], metavar="LAYER",
                         help="layers whose obstruction shapes must be equal too; the others are counted only")
+    parser.add_argument("--renamed", metavar="CELL",
+                        help="cell name that the candidate must carry in place of the reference's, in its MACRO, "
+                             "FOREIGN and END lines alike")
     args = parser.parse_args()
 
     try:
@@ -107,6 +110,15 @@ def main():
         return 1
 
     differences = []
+    if args.renamed and reference[0] != args.renamed:
+        # Take the candidate's own name for the reference's, where the hand-off cell is named apart
+        if candidate[0] != args.renamed:
+            differences.append(f"macro name {candidate[0]}, expected {args.renamed}")
+        foreign = candidate[1].get("FOREIGN")
+        if foreign and foreign[0] == args.renamed:
+            candidate[1]["FOREIGN"] = [reference[0]] + foreign[1:]
+        print(f"compare_lef: macro {reference[0]} renamed {candidate[0]} in the candidate")
+        candidate = (reference[0],) + tuple(candidate[1:])
     if reference[0] != candidate[0]:
         differences.append(f"macro name {reference[0]} against {candidate[0]}")
     for keyword in sorted(set(reference[1]) | set(candidate[1])):
