@@ -29,6 +29,8 @@ include tools/placed_power.mk
 include tools/reuse_cases.mk
 include tools/settle_mark.mk
 include tools/macro_counts.mk
+include tools/ccm8k.mk
+include tools/k8_datapath.mk
 include tools/k8_ports.mk
 
 # Check the reference model against hand-worked values
@@ -50,16 +52,17 @@ early: $(LAYOUT_DIR)/7_placed.odb
 # Run every CI step and count the results
 ci:
 	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci ccm-lp-ci ccm5-lp-ci synth layout equivalence \
-	  early ccm-lp-early ccm5-lp-early nodes-y-case reuse-cases settle-mark macro-counts abstract-route abstract-route-closed
+	  early ccm-lp-early ccm5-lp-early nodes-y-case reuse-cases settle-mark macro-counts ccm8k-ci ccm8k-early \
+	  ccm8k-rtl-checks k8-ports k8-datapath abstract-route abstract-route-closed
 
-# Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5 and release 1.2 of both blocks, each
-# with the project's own scripts
+# Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5, release 1.2 of both blocks and the
+# speed grade ccm8k, each with the project's own scripts
 # Three lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
-# database, ccm5 and then ccm5-lp, and ccm-lp. A lane goes on after a failed level, and the run fails if any does.
+# database, ccm5 and then ccm5-lp, and ccm-lp and then ccm8k. A lane goes on after a failed level, and the run fails if any does.
 SIGNOFF_LANES := base five nine
 signoff_lane_base := signoff-ccm eco-signoff
 signoff_lane_five := ccm5-signoff ccm5-lp-signoff
-signoff_lane_nine := ccm-lp-signoff
+signoff_lane_nine := ccm-lp-signoff ccm8k-signoff
 
 signoff:
 	@mkdir -p $(BUILD)
