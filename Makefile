@@ -62,7 +62,7 @@ ci:
 SIGNOFF_LANES := base five nine
 signoff_lane_base := signoff-ccm eco-signoff
 signoff_lane_five := ccm5-signoff ccm5-lp-signoff
-signoff_lane_nine := ccm-lp-signoff ccm8k-signoff
+signoff_lane_nine := ccm-lp-signoff ccm8k-signoff ccm8k-read-path
 
 signoff:
 	@mkdir -p $(BUILD)
