@@ -46,9 +46,11 @@ k8-ports-source: $(K8_PORTS_DIR)/base.done $(K8_PORTS_DIR)/grade.done
 # Write the port patch from the working copy, which starts as a copy of the release 1.2 sources
 # Only the RTL and the documents go into it. The file list and the design description are written by the copy
 # script.
+# The patch takes the RTL and the interface document alone, since the other documents of the working copy follow
+# the repository's.
 k8-ports-patch: $(K8_PORTS_DIR)/base.done
 	@test -d $(K8_PORTS_DIR)/src/rtl || { echo "k8 ports: no working copy in $(K8_PORTS_DIR)/src"; exit 1; }
-	cd $(K8_PORTS_DIR) && { diff -ruN -x ccm_root.f base/rtl src/rtl; diff -ruN -x img base/doc src/doc; } \
+	cd $(K8_PORTS_DIR) && { diff -ruN -x ccm_root.f base/rtl src/rtl; diff -uN base/doc/interface.rst src/doc/interface.rst; } \
 	  | sed -E -e '/^diff -ruN /d' -e 's#^--- base/([^\t]*).*#--- a/\1#' -e 's#^\+\+\+ src/([^\t]*).*#+++ b/\1#' \
 	  > $(CURDIR)/$(K8_PORTS_PATCH).new
 	@test -s $(K8_PORTS_PATCH).new || { echo "k8 ports: the working copy equals release 1.2"; rm -f $(K8_PORTS_PATCH).new; exit 1; }

@@ -116,7 +116,7 @@ $(1)-handoff: $(1)-views $(1)-abstract-check
 	  --command "make $$(strip $$(MAKECMDGOALS) $$(MAKEOVERRIDES))"
 
 # Copy the built abstract and timing models over the committed ones, once the abstract passes its checks
-$(1)-views-update: $(1)-abstract-check
+$(1)-views-update: $(1)-abstract-check $$($(2)_VIEW_DIR)/$(4)_ss.lib $$($(2)_VIEW_DIR)/$(4)_ff.lib
 	mkdir -p $(7)
 	cp $$(addprefix $$($(2)_VIEW_DIR)/,$$(notdir $$($(2)_COMMITTED_VIEWS))) $(7)/
 
