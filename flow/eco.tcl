@@ -10,7 +10,9 @@ set eco_from [setting_from_env ECO_FROM 10_routed]
 set eco_to [setting_from_env ECO_TO 10_eco]
 set eco_hold_margin 10
 set forward_port ctl_clk_out
-set delay_cell BUFx2_ASAP7_75t_L
+# The last delay cell drives the port. A level whose fabric hangs many registers on the port may take a stronger one
+# (CCM_FORWARD_DELAY_CELL): the grade ccm8k takes a BUFx12.
+set delay_cell [setting_from_env CCM_FORWARD_DELAY_CELL BUFx2_ASAP7_75t_L]
 set delay_limit 4
 
 # Open the routed design at one corner, with the wires of the round before extracted as sign-off extracts them

@@ -150,7 +150,9 @@ set clock_max_skew 30
 # Leaves aim at 60 ps of slew at SS, which keeps the clock pins under the 60 ps limit at TT.
 set clock_max_slew 60
 # ctl_clk_out leaves after the control registers' mean clock, since its output delay counts from there.
-set forward_buffer BUFx4_ASAP7_75t_L
+# A level may drive the port harder (CCM_FORWARD_BUFFER): the grade ccm8k, whose fabric takes ctl_clk_out at 600 MHz,
+# uses a BUFx12, since the chip timing trial hangs the fabric's registers on the port with no tree of their own.
+set forward_buffer [setting_from_env CCM_FORWARD_BUFFER BUFx4_ASAP7_75t_L]
 set forward_clock_lag 30
 # Hold is repaired again once the wires are routed, so the margin here is small.
 set hold_margin 5
