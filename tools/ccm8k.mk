@@ -6,9 +6,11 @@ ifndef CCM_LP_SRC
 $(error tools/ccm8k.mk needs CCM_LP_SRC: include it after tools/lp.mk)
 endif
 
-# The grade's patches follow the 1.2 specification's, and its settings set the period and the AXI4-Lite reference
+# The grade's patches follow the 1.2 specification's, and its settings set the period, the AXI4-Lite reference and
+# the ctl_clk_out driver
 CCM8K_OWN_PATCHES := lp/spec.patch ccm8k/datapath.patch ccm8k/ports.patch ccm8k/spec.patch ccm8k/design.patch
-CCM8K_SETTINGS := CCM_CORE_PERIOD_PS=833 CCM_CONTROL_REFERENCE=forwarded
+CCM8K_SETTINGS := CCM_CORE_PERIOD_PS=833 CCM_CONTROL_REFERENCE=forwarded CCM_FORWARD_BUFFER=BUFx12_ASAP7_75t_L \
+  CCM_FORWARD_DELAY_CELL=BUFx12_ASAP7_75t_L
 
 $(eval $(call lp_level,ccm8k,CCM8K,$(ECO_PATCHES),ccm8k,223.680 159.840,signoff/ccm8k.toml,views/ccm8k,views/1.2/ccm.lef,$(CCM8K_OWN_PATCHES),$(CCM8K_SETTINGS)))
 $(eval $(call macro_counts_final,ccm8k,CCM8K,9))
