@@ -13,7 +13,7 @@ import sys
 # The edges are those of the specification's pipeline table at LANES = 9 (latency 17).
 STAGES = [
     (r"^u_indexer\.(pixel|pixel_side|pixel_enable|pixel_valid|column|row|next_column|next_row|s_axis_tready"
-     r"|marker_slot|count_valid|start_column|start_row|end_column|end_row)\b", 0, "in", "indexer"),
+     r"|marker_slot|count_valid|start_column|start_row|start_column_copy|start_row_copy|end_column|end_row)\b", 0, "in", "indexer"),
     (r"^u_indexer\.(shadow_\w+|range_x|range_y)\b", 0, "in", "indexer, frame configuration"),
     (r"^u_indexer\.(luma|cell_x|cell_y|over_x|over_y|part_x|part_y|valid_first|marker_entry)\b", 1, "ix1",
      "indexer"),
