@@ -524,3 +524,66 @@ holds the figures.
      - The README names every 1.2 target, gives the 1.2 columns of the targets
        table with the run of each figure, and lists both points as open.
      - README; the run record "Release 1.2 corrections"
+
+Speed grade ccm8k
+-----------------
+
+The plan's section on the speed grade ``ccm8k`` was reviewed by a reviewer who
+had no part in it, with the requirements, the plan, the specification, the
+interface, the constraints, the run records and the 1.2 timing models. Three
+faults were found and accepted, and the grade was built with each fix. The run
+record "Speed grade ccm8k" holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The pixel ports at 833 ps with the neighbours' budgets kept in ps. With
+       the 1.2 models at SS and the chip's clock at the block's mean insertion
+       *M*, the pixel inputs need 172.3 ps of setup (slack 230.7 - *M*), the
+       pixel outputs take up to 593.8 ps (slack *M* - 290.8) and
+       ``m_axis_tready`` needs 24.8 ps (slack 278.2 - *M*), so no *M* meets the
+       east edge. The input's accept drove the input clock gate and the
+       credit arithmetic, and ``m_axis_tdata`` passed the queue's 20-entry read
+       multiplexer.
+     - Every pixel input enters a register with no logic in front and with
+       enables from registers, ``s_axis_tvalid`` and ``m_axis_tready`` act only
+       as the last select of decisions prepared a cycle ahead, and every pixel
+       output comes from a head register loaded ahead.
+     - sign-off port timing of ``ccm8k``; the grade's models (pixel input
+       setup -34.2 ps, output at most 427.5 ps, ``m_axis_tready`` -10.4 ps at
+       SS); ``make k8-ports`` (port structure, side-by-side bench)
+   * - S2
+     - high
+     - AXI4-Lite at 600 MHz. The released constraints count the 1.1 ns budget
+       from the mean ``ctl_clk`` arrival, while the fabric's registers take
+       ``ctl_clk_out``, which arrives later, so the chip trial's worst input
+       path (+143.4 ps in 2,000 ps) becomes about -93 ps with the 1.2 model in
+       1,666 ps.
+     - The grade keeps the divide by two and says so, counts its AXI4-Lite
+       budget from ``ctl_clk_out``, and registers the AXI4-Lite inputs at the
+       pins; one write handshake takes a cycle more, as the interface document
+       states.
+     - sign-off timing of ``ccm8k``; ``make chip-timing`` with the ``ccm8k``
+       models at 1.2 GHz, with and without the exception; the locked
+       testbench's grid load and reset runs
+   * - S3
+     - medium
+     - Moving the x stage of the corner order to the read register's input puts
+       a multiplexer fed from both macros of a pair before each of the 864 read
+       register bits, where the specification reads the statement of work's
+       "registered at once" as no logic in front.
+     - The move is dropped. The corner order acts on the interpolators'
+       weights, since exchanging *a* and *b* equals exchanging *f* and 256 -
+       *f*, and the data stays in bank order.
+     - ``make ccm8k-read-path`` (every read data pin into a register's D alone,
+       failing on a copy with a buffer); the interpolator and lane benches
+       against 1.2 and the exhaustive interpolator run (``make k8-datapath``);
+       the locked testbench

@@ -730,6 +730,131 @@ The port timing of the 1.2 models, generated as for 1.0:
 
 .. include:: port_timing_ccm5_lp.rst
 
+Speed grade ccm8k
+-----------------
+
+``ccm8k`` is release 1.2 of ``ccm`` closed at 1.2 GHz for the 8K30 product
+(1,188 Mpixel/s with blanking, against 1,200 at one pixel per cycle). Its
+function at the pixel ports, its registers, ``STATUS``, resets, latency of 17
+cycles and output queue of 20 entries are those of ``ccm`` 1.2, and so are the
+outline, pins, M7 bands and supply pins: it takes the slot of ``ccm`` in your
+floorplan with no change to routing or the power grid. Every view names the
+cell ``ccm8k``, so that a chip library can hold both blocks. ``make
+ccm8k-handoff`` builds the set in ``build/handoff-ccm8k/``, and the LEF and
+Liberty models are committed under ``views/ccm8k/``.
+
+Clocks
+~~~~~~
+
+Drive ``clk`` at 1.2 GHz (833 ps). The block divides it by two as before, so
+``ctl_clk`` and ``ctl_clk_out`` run at 600 MHz, and the fabric's AXI4-Lite port
+to the block must meet 600 MHz. Declare ``ctl_clk_out`` as in section "Clocks",
+with a period of 1,666 ps, and keep the two-cycle exception on the AXI4-Lite
+paths. The block counts the fabric's 1.1 ns from ``ctl_clk_out``, the clock that
+the fabric's registers take, where ``ccm`` counts it from the mean ``ctl_clk``
+arrival inside the block. ``ctl_clk_out`` leaves through a BUFx12, and the
+chip timing trial hung the fabric's 114 registers on it with no tree.
+
+Port timing
+~~~~~~~~~~~
+
+Every pixel and AXI4-Lite input enters a register with no logic in front, and
+every pixel output comes from a register, so the input setup times fell and the
+pixel outputs settle earlier. From the models at SS, against ``ccm`` 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - ``ccm8k``
+     - ``ccm`` 1.2
+   * - ``s_axis_*`` inputs, setup and hold
+     - -10.0 ps, 156.6 ps
+     - 172.3 ps, 169.0 ps
+   * - ``m_axis_tready``, setup and hold
+     - -8.1 ps, 169.9 ps
+     - 24.8 ps, 170.1 ps
+   * - ``s_axil_*`` inputs, setup and hold
+     - -28.9 ps, 172.4 ps
+     - 106.9 ps, 184.6 ps
+   * - ``m_axis_*`` outputs, shortest and longest
+     - 354.3 ps, 451.3 ps
+     - 374.3 ps, 593.8 ps
+   * - ``s_axis_tready``, shortest and longest
+     - 502.8 ps, 536.3 ps
+     - 428.4 ps, 451.7 ps
+   * - ``s_axil_*`` outputs, shortest and longest
+     - 376.9 ps, 464.8 ps
+     - 350.9 ps, 433.5 ps
+   * - ``ctl_clk_out``, shortest and longest
+     - 304.4 ps, 334.2 ps
+     - 297.4 ps, 333.3 ps
+   * - Smallest ``clk`` period of the model
+     - 786.0 ps
+     - 976.7 ps
+
+``s_axis_tready`` now also drives logic inside the block and leaves later, well
+within its budget. The AXI4-Lite handshake is that of ``ccm`` but for one case,
+a write that is not a committing word and is offered while the core is in reset
+or a commit cut off by a control reset is pending: its readies rise one
+``ctl_clk`` cycle later (interface document, section "Handshake cycles in
+ccm8k").
+
+The chip timing trial with the ``ccm8k`` models at 1.2 GHz and the two-cycle
+exception met at SS with +77.2 ps into the block and +4.0 ps out of it, and
+at FF with +257.2 and +244.1 ps, with hold met in both directions; without the
+exception it failed (run record "Speed grade ccm8k"). Repair the AXI4-Lite
+output hold at your fabric registers with these models, as for ``ccm``.
+
+Insertion and scan
+~~~~~~~~~~~~~~~~~~
+
+Balance your tree to the block's mean ``clk`` insertion, from the clock report
+of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm8k``
+     - ``ccm`` 1.2
+   * - Mean ``clk`` insertion at SS and FF
+     - 297.3 ps, 167.8 ps
+     - 270.2 ps, 160.0 ps
+   * - Mean ``ctl_clk`` insertion at SS and FF
+     - 295.9 ps, 168.1 ps
+     - 258.6 ps, 143.5 ps
+
+The chains were stitched anew. A full load takes 695 cycles. Each chain inverts
+its data when it holds an odd number of flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Data at ``scan_out``
+   * - 0
+     - ``ctl_clk``
+     - 259
+     - inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - ``clk``
+     - 694
+     - not inverted
+   * - 3, 6, 9, 12, 15
+     - ``clk``
+     - 695
+     - inverted
+
+Take the ``ccm8k`` GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of both
+modes, time the chip again with the models at 1.2 GHz, rerun gate-level
+simulation and equivalence with the netlist, and load the tester program with
+the chain table above.
+
+.. include:: port_timing_ccm8k.rst
+
 Placement
 ---------
 

@@ -50,6 +50,15 @@ release-5,2026-12-22 06:40,signoff run signoff/ccm_lp.toml --release -j 4 (same 
 ci-5,2026-12-22 07:10,bash .ci/run (clean clone of 4a7edf7; empty HOME),five levels,9 and 5,17 CI steps (17 passed; 14 min 22 s),,,,,,,,signoff.rst
 ccm5-lp-timing-1,2026-12-22 17:05,signoff run signoff/ccm5_lp.toml --only timing -j 4 (settle mark's constraint in its own file),release 1.2 of ccm5,5,sign-off timing group (8 of 8 checks passed; figures of ccm5-lp-signoff-1),30304,5758,22.0,0.0,10.0,,,release_1_2_corrections.rst
 ccm-lp-timing-1,2026-12-22 17:12,signoff run signoff/ccm_lp.toml --only timing -j 4 (settle mark's constraint in its own file),release 1.2 of ccm,9,sign-off timing group (8 of 8 checks passed; figures of ccm-lp-signoff-1),42639,8047,23.7,0.0,10.3,,,release_1_2_corrections.rst
-ccm8k-before-1,2026-12-22 17:20,make ccm8k-before (release 1.2 RTL synthesized and placed at 833 ps),release 1.2 of ccm at the grade's period,9,detailed placement (stage table),45900,,50.0,,,,,ccm8k.rst
+ccm8k-before-1,2026-12-22 17:20,make ccm8k-before (release 1.2 RTL synthesized and placed at 833 ps),release 1.2 of ccm at the grade's period,9,detailed placement (stage table),45900,,49.8,,,,,ccm8k.rst
 ccm-lp-signoff-2,2026-12-22 17:49,make ccm-lp-signoff (settle mark's constraint in its own file; rebuilt from an empty build folder),release 1.2 of ccm,9,GDS and full sign-off (SIGNOFF PASS; record 21 of 21; macro counts on the final netlist pass),42639,8046.6,23.7,0.0,10.3,0,0 outside stock classes,release_1_2_corrections.rst
 ccm5-lp-signoff-2,2026-12-22 18:06,make ccm5-lp-signoff (settle mark's constraint in its own file; rebuilt from an empty build folder),release 1.2 of ccm5,5,GDS and full sign-off (SIGNOFF PASS; record 21 of 21; macro counts on the final netlist pass),30304,5758.2,22.0,0.0,10.0,0,0 outside stock classes,release_1_2_corrections.rst
+ccm8k-before-2,2026-12-22 17:36,make final (release 1.2 RTL at 833 ps on the ccm die; trial in its own build folder),release 1.2 of ccm at the grade's period,9,final timing (flow's final timing at SS and FF),45900,,13.7,0.0,10.3,,,ccm8k.rst
+ci-6,2026-12-22 18:39,bash .ci/run (clean clone of 246fafe; empty HOME),five levels,9 and 5,19 CI steps (19 passed; about 13 min),,,,,,,,release_1_2_corrections.rst
+ccm8k-ports-1,2026-12-22 18:30,make final (release 1.2 with ccm8k/ports.patch at 833 ps; trial),release 1.2 with the grade's port registers,9,final timing (flow's final timing at SS and FF),45597,,9.3,0.0,10.4,,,ccm8k.rst
+ccm8k-1,2026-12-22 19:17,make ccm8k-final (an earlier form of ccm8k/datapath.patch with ports.patch),ccm8k,9,final timing,42934,,50.7,0.0,10.1,,,ccm8k.rst
+ccm8k-2,2026-12-22 19:23,make ccm8k-final (datapath and port patches as committed at 19:16),ccm8k,9,final timing and sign-off (FAIL: power workload period and ctl_clk_out uncertainty entry; register fanout 3 over 32),44111,,31.1,0.0,10.0,,,ccm8k.rst
+ccm8k-3,2026-12-22 20:28,make ccm8k-final (frame-start and control reset copies),ccm8k,9,final timing,,,-4.0,-4.0,,,,ccm8k.rst
+ccm8k-4,2026-12-22 20:38,make ccm8k-final (head register on the free clock),ccm8k,9,final timing (register fanout 7 over 32),,,68.0,0.0,10.1,,,ccm8k.rst
+ccm8k-5,2026-12-22 20:50,make ccm8k-final (per-byte frame-start copies; matrix row select),ccm8k,9,final timing and views (chip timing trial FAIL at SS: -51.8 ps),44139,,43.7,0.0,10.1,,,ccm8k.rst
+ccm8k-6,2026-12-22 21:20,make ccm8k-final (BUFx12 at ctl_clk_out and as its hold delay cell),ccm8k,9,final timing and views (chip timing trial PASS),44139,,42.4,0.0,10.2,,,ccm8k.rst
