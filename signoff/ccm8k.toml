@@ -62,7 +62,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 
 # Own cases beside the locked ones, which fill the twelve runs of the bench
 # nodes_y_14 writes NODES_Y = 14, the one value whose saturation a mutant of its compare bit left unseen in ccm5.
