@@ -67,7 +67,7 @@ k8-datapath-patch:
 
 # Apply the grade's patches in their order, the datapath patch with the port patch, and require both to apply
 K8DP_TOGETHER := $(CCM_LP_PATCHES) $(K8DP_PATCH) ccm8k/ports.patch
-k8-datapath-together: $(K8DP_TOGETHER)
+k8-datapath-together: $(K8DP_TOGETHER) $(K8DP_DIR)/grade.done
 	$(PYTHON) scripts/eco_source.py --dest $(K8DP_DIR)/together $(addprefix --patch ,$(K8DP_TOGETHER))
 	@cd $(K8DP_DIR) && for unit in $(K8DP_UNITS); do \
 	  cmp -s grade/rtl/$$unit.sv together/rtl/$$unit.sv || { echo "FAIL together: $$unit.sv differs from the grade's"; exit 1; }; \
