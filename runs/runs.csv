@@ -62,3 +62,6 @@ ccm8k-3,2026-12-22 20:28,make ccm8k-final (frame-start and control reset copies)
 ccm8k-4,2026-12-22 20:38,make ccm8k-final (head register on the free clock),ccm8k,9,final timing (register fanout 7 over 32),,,68.0,0.0,10.1,,,ccm8k.rst
 ccm8k-5,2026-12-22 20:50,make ccm8k-final (per-byte frame-start copies; matrix row select),ccm8k,9,final timing and views (chip timing trial FAIL at SS: -51.8 ps),44139,,43.7,0.0,10.1,,,ccm8k.rst
 ccm8k-6,2026-12-22 21:20,make ccm8k-final (BUFx12 at ctl_clk_out and as its hold delay cell),ccm8k,9,final timing and views (chip timing trial PASS),44139,,42.4,0.0,10.2,,,ccm8k.rst
+signoff-7,2026-12-22 22:34,make signoff SIGNOFF_ARGS=--record (clean clone of fa395fa; brought to 012c27c before ccm8k's turn),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of six levels (all SIGNOFF PASS; 67 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139,7713 / 7746 / 5708 / 5758 / 8047 / 8223,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2,0,0 outside stock classes,signoff.rst
+ci-7,2026-12-22 22:46,bash .ci/run (clean clone of 012c27c; empty HOME),six levels,9 and 5,24 CI steps (23 passed; k8-datapath failed on a missing rule; 22 min 26 s),,,,,,,,signoff.rst
+release-6,2026-12-22 22:58,signoff run signoff/ccm8k.toml --release -j 4 (same clone as signoff-7),speed grade ccm8k,9,release sign-off (SIGNOFF PASS; record 21 of 21),44139,8223,42.4,0.0,10.2,0,0 outside stock classes,signoff.rst

@@ -91,3 +91,22 @@ ccm5-lp,setup_slack_ns,0.022021
 ccm5-lp,synth_cells,30304
 ccm5-lp,timed_endpoints,30690
 ccm5-lp,wire_length_um,281736
+ccm8k,bench_cycles,9311
+ccm8k,bench_latency_cycles,17
+ccm8k,bench_rate_pct,100
+ccm8k,bench_stream_begin_ns,4305.2
+ccm8k,bench_stream_end_ns,7712.2
+ccm8k,cell_area_um2,8222.51
+ccm8k,core_area_um2,34113
+ccm8k,die_area_um2,35753
+ccm8k,excepted_endpoints,18
+ccm8k,exceptions,7
+ccm8k,hold_slack_ns,0.010247
+ccm8k,max_delays_ns,0.833
+ccm8k,multicycles,3
+ccm8k,period_ns,0.833
+ccm8k,power_mw,40.6332
+ccm8k,setup_slack_ns,0.042386
+ccm8k,synth_cells,44139
+ccm8k,timed_endpoints,43342
+ccm8k,wire_length_um,339369

@@ -1,6 +1,73 @@
 Sign-off from a clean checkout
 ==============================
 
+Speed grade ccm8k and the five earlier levels
+---------------------------------------------
+
+In a fresh clone of commit fa395fa, with a locked copy beside it, ``make signoff
+SIGNOFF_ARGS=--record`` built and signed off all six levels in three lanes: 1.0
+and then the 1.1 ECO, ``ccm5`` and then ``ccm5-lp``, and ``ccm-lp`` and then
+``ccm8k`` with its read path check (run ``signoff-7``). While ``ccm-lp`` was
+being signed off, the clone was brought to commit 012c27c, which adds only
+documents and the grade's power workload name (the first grade configuration
+named its workload by the old run name, which the power and drop checks did
+not find); ``ccm8k`` was then built and signed off at that commit. The make command ended with status 0 after 67 minutes:
+
+- ``SIGNOFF PASS ccm: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+- ``SIGNOFF PASS ccm-eco: 30 passed; not applicable: antenna, levels, faults, record``
+- ``SIGNOFF PASS ccm5: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+- ``SIGNOFF PASS ccm5-lp: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+- ``SIGNOFF PASS ccm-lp: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+- ``SIGNOFF PASS ccm8k: 29 passed; not applicable: frozen, antenna, levels, faults, record``
+
+The ``record`` check was not applicable because the run wrote its figures; the
+rows of the five earlier levels in ``runs/signoff.csv`` came out unchanged, and
+the 19 rows of ``ccm8k`` were written for the first time and are committed with
+this record. The own scripts passed on every level, among them, for ``ccm8k``,
+the floorplan check (52.6% starting utilization), the scan shift through its 16
+chains (259 to 695 flops), the four-state reset run on its RTL and final netlist,
+the SLVT share (1.5% after synthesis, 1.0% in the final netlist), the register
+fanout (none over 32), the macro counts on the final netlist and the SRAM read
+path (864 read data pins straight into registers, and a failing copy). The final
+DEF of ``ccm8k`` is the same file as in the working build of run ``ccm8k-6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm8k``
+   * - setup slack at SS, hold at FF and SS
+     - +42.4 ps, +10.2 ps, +30.5 ps
+   * - power on the workload at TT (SRAMs at 3 mW each, an estimate)
+     - 40.6 mW, against a goal of at most 45.5 mW
+   * - static IR drop
+     - VDD 0.49%, VSS 0.72%
+   * - standard-cell area after routing, wire length
+     - 8,223 um2, 339,369 um
+   * - clock latency at SS, skew, clock slew at TT, port-register skew
+     - 278.0 ps, 36.3 ps, 40.4 ps, 16.6 ps
+   * - testbench, mutants, coverage
+     - every run and the four own cases on the RTL, its synthesis and final
+       netlist; 29 of 30 and 19 of 20 mutants (28 and 19 by the locked bench
+       alone); 100% of lines, 99.0% of branches
+
+The one control mutant that survives holds a bank's read request on whenever a
+pixel passes (``pixel_valid & ~same_word`` with the first term stuck at 1), so
+every pixel reads the macro again. Only the power shows it; the macro counts
+catch the same class of fault (the reuse compare stuck at 0) but are not part
+of the bench that sign-off mutates.
+
+In the same clone, ``signoff run signoff/ccm8k.toml --release`` gave ``SIGNOFF
+PASS ccm8k: 30 passed; not applicable: frozen, antenna, levels, faults`` (run
+``release-6``), with the ``record`` check passing on all 21 main figures.
+
+A clean clone of commit 012c27c ran ``.ci/run`` with an empty ``HOME`` in 22
+minutes 26 seconds: 23 of 24 steps passed, and ``k8-datapath`` failed because
+its joint-patch check compared with a copy that no rule had built yet in a
+clean folder (run ``ci-7``). The rule was fixed, and ``make k8-datapath`` then
+passed from an empty build folder in 328 s.
+
+
 Release 1.2 and the three earlier levels
 ----------------------------------------
 
