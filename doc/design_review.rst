@@ -587,3 +587,61 @@ record "Speed grade ccm8k" holds the figures.
        failing on a copy with a buffer); the interpolator and lane benches
        against 1.2 and the exhaustive interpolator run (``make k8-datapath``);
        the locked testbench
+
+Documents and runs after the speed grade
+----------------------------------------
+
+A reading of the README, the integration notes and the sign-off records after
+the speed grade, against the statement of work, found three faults. None
+changes the function or a layout of any release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - low
+     - A reader looks in the README for the rate, latency, mutants, coverage,
+       scan chains, register fanout, SLVT share, routing, DRC and LVS of
+       ``ccm8k``. The targets table had no ``ccm8k`` column, so none of these
+       figures was there, and the README had grown to 35 KB, with four release
+       sections, each with its own table, and three pictures ahead of the
+       targets table.
+     - The README gives the block, one picture, a table of the levels, the
+       targets with a column for each of the six signed-off levels and the
+       runs behind their figures, the commands, the open points and the commit
+       of its figures. A figure that no run record holds is left out with a
+       note. The release sections, their tables and pictures and the list of
+       make targets moved to Borbalo-CCM releases and Building Borbalo-CCM.
+     - README; Borbalo-CCM releases, section "Figures without a run record"
+   * - F2
+     - medium
+     - Firmware reads ``STATUS`` after a joint power-up reset to decide whether
+       the block needs the power-up wait. Releases 1.1, 1.2 of both blocks and
+       ``ccm8k`` all read ``REVISION`` 1 (``LANES`` 9, or 5 for ``ccm5``), so
+       1.1 and ``ccm5``, which need the wait, read as 1.2 does, and ``ccm``
+       reads as ``ccm8k``. The read is itself a transfer that the hazard can
+       lose.
+     - The released RTL stays as it is. The interface document and the
+       integration notes give what each release reads in ``STATUS``, release
+       1.3 of ``ccm8k`` with its planned ``REVISION`` 3 among them, and tell
+       firmware to apply the wait wherever ``REVISION`` can read 0 or 1 and to
+       take the grade from the chip.
+     - the interface document and the integration notes, section "STATUS in
+       each release", read from the control registers' RTL and each release's
+       patches
+   * - F3
+     - medium
+     - CI took 22 min 26 s in run ``ci-7`` against the statement's aim of 20
+       minutes, and ran before the fix in b405dc7. ``signoff-7`` ran in a
+       clone that was moved from fa395fa to 012c27c during the run.
+     - Independent CI steps run side by side. CI is run again on a clean
+       clone of the landing commit, and the seven-level ``make signoff`` is run
+       from one clean checkout of one commit.
+     - the CI run and the sign-off run of this release, runs ci-8 and
+       signoff-8, recorded in ``runs/`` when they are made

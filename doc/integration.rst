@@ -109,9 +109,10 @@ manifest, and the 1.1 LEF and Liberty models are committed under
      - No change in the constraints.
      - None.
 
-Firmware tells the releases apart by ``STATUS.REVISION``, which reads 1 in
-release 1.1 and 0 in 1.0. ``CLIP`` answered SLVERR in 1.0 and answers OKAY now.
-At its reset value, 4095, the block behaves as 1.0.
+``STATUS.REVISION`` reads 1 in release 1.1 and 0 in 1.0, so firmware can tell
+these two apart, though not 1.1 from the later releases that also read 1
+(section "STATUS in each release"). ``CLIP`` answered SLVERR in 1.0 and answers
+OKAY now. At its reset value, 4095, the block behaves as 1.0.
 
 The new registers joined two scan chains, so the chain table and the length of
 a full load changed:
@@ -557,8 +558,9 @@ is, with these exceptions:
 - A tester shifts 485 cycles for a full load, in place of 672, and uses the
   chain table above.
 - Firmware reads ``STATUS.LANES`` to tell which block it talks to (5 for
-  ``ccm5``, 9 for ``ccm``), since both read ``REVISION`` 1. A ``CLIP`` write
-  timed against a frame start counts 17 cycles in ``ccm5``.
+  ``ccm5``, 9 for ``ccm``), since both read ``REVISION`` 1 (section "STATUS in
+  each release"). A ``CLIP`` write timed against a frame start counts 17 cycles
+  in ``ccm5``.
 
 The two-cycle AXI4-Lite exception of section "Clocks" applies to ``ccm5`` as it
 does to ``ccm``.
@@ -588,12 +590,13 @@ and the interface document of each block's copy, section "Scan and clock
 gating" and "Clocks and resets", describe the gating.
 
 Function, registers and ``STATUS`` (``LANES``, ``REVISION`` 1) are those of
-release 1.1 and ``ccm5``, and the constraint files are the same. The AXI4-Lite
-ready and valid outputs differ in one case: they are now low while both resets
-are asserted, and from power-up until the control registers have taken their
-reset after the release. In release 1.1 they showed whatever the control
-registers held then, and a transfer offered at the release could be taken and
-dropped.
+release 1.1 and ``ccm5``, so firmware cannot tell a 1.2 block from its
+predecessor by ``STATUS`` (section "STATUS in each release"). The constraint
+files are the same. The AXI4-Lite ready and valid outputs differ in one case:
+they are now low while both resets are asserted, and from power-up until the
+control registers have taken their reset after the release. In release 1.1 they
+showed whatever the control registers held then, and a transfer offered at the
+release could be taken and dropped.
 
 ``make ccm-lp-handoff`` and ``make ccm5-lp-handoff`` build the sets in
 ``build/handoff-ccm-lp/`` and ``build/handoff-ccm5-lp/``, under the cell names
@@ -1382,15 +1385,19 @@ reset can be used alone.
        registers see their reset on its first edges.
 
 A transfer that you offer in the first cycle after a reset ends waits for its
-ready. Resets never change the grid, and its contents are unknown after
-power-up, so firmware must write every node that a frame can address before it
-sets ``ENABLE``.
+ready, except after a joint reset from power-up in releases 1.0, 1.1 and
+``ccm5``, which need the power-up wait of section "STATUS in each release".
+Resets never change the grid, and its contents are unknown after power-up, so
+firmware must write every node that a frame can address before it sets
+``ENABLE``.
 
 With the output queue empty, a pixel accepted at a rising edge of ``clk``
 appears with ``m_axis_tvalid`` right after the 17th edge that follows. The
 line-timing controller must delay the frame's metadata by these 17 cycles. The
 latency holds only while ``m_axis_tready`` stays high. Under backpressure the
 pixels leave later, with ``tuser`` and ``tlast`` still attached to them.
+
+.. include:: status_by_release.rst
 
 Scan
 ----

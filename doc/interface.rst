@@ -331,15 +331,14 @@ word until its write response is sent.
 Loading the grid
 ~~~~~~~~~~~~~~~~
 
-The grid can only be written. A node holds nine signed 12-bit coefficients
-(two's complement, 9 fraction bits). Coefficient *n* = 3 *r* + *c* multiplies
-input channel *c* (R, G, B) into output channel *r*. To load node (I, J, K),
-write ``COEF01`` to ``COEF67`` in any order, then write ``COMMIT`` with
-coefficient 8 and the node position. The write to ``COMMIT`` commits the node
-whatever its byte strobes, with the strobed bytes merged first:
-the nine staged coefficients and the position are copied into the core domain
-and written to the node's SRAM bank. The staging words keep their values, so
-nodes that share coefficients need only the changed words.
+The grid can only be written. A node holds nine signed 12-bit coefficients (two's
+complement, 9 fraction bits). Coefficient *n* = 3 *r* + *c* multiplies input channel
+*c* (R, G, B) into output channel *r*. To load node (I, J, K), write ``COEF01`` to
+``COEF67`` in any order, then write ``COMMIT`` with coefficient 8 and the node
+position. The write to ``COMMIT`` commits the node whatever its byte strobes, with
+the strobed bytes merged first: the nine staged coefficients and the position are
+copied into the core domain and written to the node's SRAM bank. The staging words
+keep their values, so nodes that share coefficients need only the changed words.
 
 The write response to ``COMMIT`` is sent only after the SRAM has been written.
 Until then no further write is accepted, so the next node's words cannot
@@ -351,9 +350,10 @@ word, writes no node and answers SLVERR. ``I`` can take any value from 0 to 15.
 Nodes outside the configured ``NODES_X`` x ``NODES_Y`` x ``NODES_Z`` may be
 written and are simply not used.
 
-The SRAM contents are unknown after power-up. Every node that a frame can
-address must be written before the frame is sent with ``ENABLE`` = 1. Resets
-never change the grid.
+The SRAM contents are unknown after power-up. Every node that a frame can address must
+be written before the frame is sent with ``ENABLE`` = 1. Resets never change the grid.
+
+.. include:: status_by_release.rst
 
 Where requests meet
 -------------------
