@@ -10,18 +10,22 @@ SYNTH_CONSTRAINTS := $(wildcard constraints/*.sdc)
 EQCHECK_BUDGET_S ?= 1800
 # Empty keeps the RTL default of LANES; a trial names another in a BUILD of its own
 SYNTH_LANES ?=
+# Modules kept as black boxes and linked from their cells after synthesis (release 1.3: the revision cells)
+SYNTH_BLACKBOX ?=
 
 .PHONY: synth eqcheck-synth eqcheck
 
 synth: $(SYNTH_NETLIST)
 
 # Synthesize, then hold the netlist to the SLVT limit
-$(SYNTH_NETLIST): tools/synth.tcl $(if $(SYNTH_LIST),$(SYNTH_LIST),rtl/ccm.f) $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) scripts/count_cells.py
+$(SYNTH_NETLIST): tools/synth.tcl scripts/link_boxes.py $(if $(SYNTH_LIST),$(SYNTH_LIST),rtl/ccm.f) $(SYNTH_SOURCES) $(SYNTH_CONSTRAINTS) scripts/count_cells.py
 	@mkdir -p $(SYNTH_DIR)
 	BUILD=$(BUILD) SYNTH_LANES=$(SYNTH_LANES) gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_LIST) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-9]\])' $(SYNTH_DIR)/synth.log || true
 	@! grep -q '\[SDC-' $(SYNTH_DIR)/synth.log || { echo "constraints not read cleanly"; rm -f $@; exit 1; }
+	$(if $(SYNTH_BLACKBOX),python3 scripts/link_boxes.py --netlist $(SYNTH_DIR)/ccm_boxed.v --sources $(SYNTH_LIST) \
+	  $(addprefix --module ,$(SYNTH_BLACKBOX)) --out $@ || { rm -f $@; exit 1; })
 	python3 scripts/count_cells.py $@ > $(SYNTH_DIR)/cells.txt; status=$$?; cat $(SYNTH_DIR)/cells.txt; \
 	  [ $$status -eq 0 ] || { rm -f $@; exit $$status; }
 

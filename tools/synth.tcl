@@ -62,6 +62,16 @@ if {[info exists ::env(SYNTH_LANES)] && $::env(SYNTH_LANES) ne ""} {
   puts "LANES = $::env(SYNTH_LANES)"
   read_rtl -parameter LANES=$::env(SYNTH_LANES)
 }
+# Keep a level's black boxes as instances, so that no value behind them reaches the logic
+# The release 1.3 revision cells are linked into the netlist after synthesis.
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  set boxes $::env(SYNTH_BLACKBOX)
+}
+foreach module $boxes {
+  puts "black box: $module"
+  read_rtl -blackbox $module
+}
 read_rtl -top ccm {*}$sources
 
 # Read the functional constraints, then the level's own (FUNC_SDC_EXTRA, from the repository's root)
@@ -96,4 +106,8 @@ report_estimate -path_count 4 >> $report
 report_checks -path_count 20 >> $report
 
 # Write the netlist, every cell named after its unit
-write_netlist -flat -paths [file join $out_dir ccm.v]
+if {[llength $boxes] > 0} {
+  write_netlist -flat -paths [file join $out_dir ccm_boxed.v]
+} else {
+  write_netlist -flat -paths [file join $out_dir ccm.v]
+}
