@@ -109,6 +109,40 @@ repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 improve_placement
 
+# Fix the spare cells and revision cells where legalization left them, and complete their record with the places
+if {$spare_clusters} {
+  set record_file [stage_file spares txt]
+  if {![file exists $record_file]} {
+    stop_flow "$record_file not found: run the spares stage first"
+  }
+  set stream [open $record_file]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  set placed {}
+  set fixed 0
+  set orientations {R0 N R180 S MX FS MY FN R90 W R270 E MXR90 FW MYR90 FE}
+  foreach line $lines {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line cluster clock name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+      stop_flow "recorded cell $name ($master) is gone or changed"
+    }
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    lappend placed [format "%s %s %s %s %.3f %.3f %s" $cluster $clock $name $master [microns $x] [microns $y] \
+      [dict get $orientations [$inst getOrient]]]
+    incr fixed
+  }
+  set stream [open $record_file w]
+  puts $stream "# cluster clock cell master x y orientation (DEF), as legalized and fixed by the placement stage"
+  puts $stream [join $placed \n]
+  close $stream
+  puts "spare cells and revision cells fixed: $fixed, recorded in $record_file"
+}
+
 # Report the scan enable tree level by level, and stop on a net over the limit
 set scan_nets [list [$block findNet $scan_enable_port]]
 set scan_fanout 0

@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
-open_stage 7_1_global
+open_stage $stitch_from
 set block [ord::get_db_block]
 
 # Follow a clock pin back to its source, through buffers and clock gates
@@ -186,6 +186,11 @@ foreach chain $chains {
     $pin disconnect
     $pin connect $net
     set net [[$flop findITerm QN] getNet]
+    # Give a spare flop's open QN a net
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_qn"]
+      [$flop findITerm QN] connect $net
+    }
     puts $chain_file "  [string map {\\ ""} [$flop getName]]"
   }
 

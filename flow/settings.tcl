@@ -138,6 +138,37 @@ set place_density 0.62
 set repair_margin 20
 set fanout_limit 32
 
+# Spare clusters
+# A level with CCM_SPARES=1 adds them after the first global placement, and the stitch then opens their stage.
+set spare_clusters [setting_from_env CCM_SPARES 0]
+set stitch_from [setting_from_env STITCH_FROM 7_1_global]
+# Kind, master and count of the cells in one cluster. The tie cell holds every spare input.
+set spare_kinds {
+  flop  SDFHx1_ASAP7_75t_L  2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  aoi22 AOI22x1_ASAP7_75t_L 1
+  oai22 OAI22x1_ASAP7_75t_L 1
+  xor2  XOR2x1_ASAP7_75t_L  1
+  inv   INVx1_ASAP7_75t_L   1
+  buf   BUFx4_ASAP7_75t_L   1
+  tie   TIELOx1_ASAP7_75t_L 1
+}
+# Every register has both flops of a cluster of its own clock within spare_reach (um, Manhattan) in the final layout.
+# Clusters are planned spare_margin closer, which leaves room for legalization and the spread of a cluster's cells.
+set spare_reach 15.0
+set spare_margin 3.0
+# Extra clusters where late fixes fall most often: name, register name pattern (empty takes every register of the
+# clock), clock and count. The registers of each region are cut into that many groups along the region's longer side.
+set spare_regions {
+  control     {}                            ctl_clk 3
+  pixel_input {^u_indexer\.(pixel|s_axis_)} clk     2
+  output      {^u_queue\.}                  clk     3
+  matrix_last {^u_matrix\.out_}             clk     2
+}
+# Revision tie cells, one pair a bit, the unconnected cell of each pair placed beside the connected one
+set revision_pattern {^u_csr\.u_revision\.u_bit(\d+)_(high|low)$}
+
 # Clock tree
 set first_clocked_stage 8
 set clock_port clk
