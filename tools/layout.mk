@@ -21,7 +21,7 @@ define layout_stage
 	@$(LAYOUT_ENV) /usr/bin/time -f "$(1) %e s" -a -o $(LAYOUT_DIR)/logs/times.txt \
 	  $(LAYPNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl \
 	  > $(LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 40 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }
-	@grep -h "^FLOW\|^saved\|^wns\|^tns\|^placed utilization\|^electrical\|^Percentage\|registers drive\|^chain\|^scan\|^clk tree\|^ctl_clk\|^bank\|^moved\|^before\|^after\|^SLVT\|^hold buffers\|fence:\|joined\|^shift" $(LAYOUT_DIR)/logs/$(1).log || true
+	@grep -h "^FLOW\|^saved\|^wns\|^tns\|^placed utilization\|^electrical\|^Percentage\|registers drive\|^chain\|^scan\|^spare\|^revision\|^clk tree\|^ctl_clk\|^bank\|^moved\|^before\|^after\|^SLVT\|^hold buffers\|fence:\|joined\|^shift" $(LAYOUT_DIR)/logs/$(1).log || true
 endef
 
 $(LAYOUT_DIR)/1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc)
@@ -45,7 +45,19 @@ $(LAYOUT_DIR)/6_scan.odb: flow/scan.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/5_taps.od
 $(LAYOUT_DIR)/7_1_global.odb: flow/global_place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/6_scan.odb
 	$(call layout_stage,global_place)
 
-$(LAYOUT_DIR)/7_2_stitched.odb $(LAYOUT_DIR)/scan_chains.txt &: flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_1_global.odb
+# Release 1.3 adds its spare clusters between the first global placement and the stitch
+ifeq ($(CCM_SPARES),1)
+STITCH_FROM := 7_1_spares
+LAYOUT_ENV += STITCH_FROM=$(STITCH_FROM)
+
+$(LAYOUT_DIR)/7_1_spares.odb $(LAYOUT_DIR)/spares.txt &: flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_1_global.odb
+	$(call layout_stage,spares)
+else
+STITCH_FROM := 7_1_global
+endif
+
+$(LAYOUT_DIR)/7_2_stitched.odb $(LAYOUT_DIR)/scan_chains.txt &: flow/scan_stitch.tcl $(LAYOUT_COMMON) \
+  $(LAYOUT_DIR)/$(STITCH_FROM).odb
 	$(call layout_stage,scan_stitch)
 
 $(LAYOUT_DIR)/7_placed.odb: flow/place.tcl $(LAYOUT_COMMON) $(LAYOUT_DIR)/7_2_stitched.odb
@@ -109,4 +121,4 @@ layout-picture-doc: $(LAYOUT_PICTURE)
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/*.rpt $(LAYOUT_DIR)/ccm_placed.* $(LAYOUT_DIR)/scan_chains.txt \
-	  $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	  $(LAYOUT_DIR)/spares.txt $(LAYOUT_DIR)/spares_broken.* $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
