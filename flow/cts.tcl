@@ -219,6 +219,30 @@ proc feed_by_arrival {buffer sink nets aim x y corner} {
     }
     set delay [expr {$arrival - $start}]
   }
+
+  # Where the level asks for it, try the buffer at every cell of the chosen net and keep the place that brings the
+  # sink nearest the aim
+  # The nearest cell of a long net can be late on it, and the feed's wire from there to the macro then takes the
+  # rest of the lead.
+  if {$::macro_feed_search} {
+    set best_place [$buffer getLocation]
+    set best_arrival $arrival
+    foreach iterm [$source getITerms] {
+      if {[$iterm getInst] eq $buffer} {
+        continue
+      }
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      estimate_parasitics -placement
+      set trial [clock_arrival [sta::db_to_sta_pin $sink] $corner late]
+      if {$trial ne "" && abs($trial - $aim) < abs($best_arrival - $aim)} {
+        set best_place [$buffer getLocation]
+        set best_arrival $trial
+      }
+    }
+    $buffer setLocation {*}$best_place
+    estimate_parasitics -placement
+    set arrival [clock_arrival [sta::db_to_sta_pin $sink] $corner late]
+  }
   return [list $source $arrival]
 }
 

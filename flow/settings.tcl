@@ -203,6 +203,9 @@ set macro_clock_lead 50
 # and kept only 11 and 12 ps of lead.
 set clock_feed_reach 160
 set clock_feed_delay 20
+# A level may ask for the feed's place to be searched along its source net (CCM_MACRO_FEED_SEARCH=1): release 1.3
+# of ccm8k, whose banks 2 and 3, fed at the net's nearest cell, kept 5.0 and -2.0 ps of lead at the fast corner.
+set macro_feed_search [setting_from_env CCM_MACRO_FEED_SEARCH 0]
 
 # Decaps
 # The kit gives no capacitance for its decap cells, so each figure (fF) is an estimate of 0.071 fF a fin from the
