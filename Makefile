@@ -30,8 +30,11 @@ include tools/reuse_cases.mk
 include tools/settle_mark.mk
 include tools/macro_counts.mk
 include tools/ccm8k.mk
+include tools/ccm8k_spare.mk
+include tools/spares.mk
 include tools/k8_datapath.mk
 include tools/k8_ports.mk
+include tools/revision.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -49,11 +52,23 @@ eco-ci: $(ECO_LIST)
 early: $(LAYOUT_DIR)/7_placed.odb
 	signoff run signoff/ccm.toml --early $(LAYOUT_DIR)/7_placed.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-early
 
-# Run every CI step and count the results
+# Build every patched copy and every synthesis that the CI steps share, side by side, before the lanes start
+.PHONY: ci-prepare
+ci-prepare:
+	$(MAKE) --no-print-directory -j 6 eco-source ccm5-source synth ccm-lp-synth ccm5-lp-synth ccm8k-synth ccm8k-spare-synth
+
+# Run every CI step in five lanes side by side, after the shared copies and syntheses, and count the results
+# Each lane owns what it builds: the 1.0 layout in the second, the grade's own benches in the fourth. The lanes are
+# balanced on the steps' times in a serial run (about 29 minutes in all), and each signoff run takes four jobs.
+CI_LANES := \
+  "model-test unit signoff-ci eco-ci ccm5-ci nodes-y-case reuse-cases abstract-route abstract-route-closed" \
+  "synth layout equivalence early ccm-lp-ci ccm-lp-early settle-mark macro-counts" \
+  "ccm5-lp-ci ccm5-lp-early ccm8k-ci ccm8k-early ccm8k-rtl-checks" \
+  "k8-datapath k8-ports" \
+  "ccm8k-spare-ci ccm8k-spare-early ccm8k-spare-revision-synth ccm8k-spare-revision-read"
+
 ci:
-	bash scripts/ci_steps.sh model-test unit signoff-ci eco-ci ccm5-ci ccm-lp-ci ccm5-lp-ci synth layout equivalence \
-	  early ccm-lp-early ccm5-lp-early nodes-y-case reuse-cases settle-mark macro-counts ccm8k-ci ccm8k-early \
-	  ccm8k-rtl-checks k8-ports k8-datapath abstract-route abstract-route-closed
+	bash scripts/ci_steps.sh --first ci-prepare $(CI_LANES)
 
 # Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5, release 1.2 of both blocks and the
 # speed grade ccm8k, each with the project's own scripts
