@@ -35,6 +35,7 @@ include tools/spares.mk
 include tools/k8_datapath.mk
 include tools/k8_ports.mk
 include tools/revision.mk
+include tools/metal_trial.mk
 
 # Check the reference model against hand-worked values
 model-test:
