@@ -14,6 +14,11 @@ set forward_port ctl_clk_out
 # (CCM_FORWARD_DELAY_CELL): the grade ccm8k takes a BUFx12.
 set delay_cell [setting_from_env CCM_FORWARD_DELAY_CELL BUFx2_ASAP7_75t_L]
 set delay_limit 4
+# The port's own hold margin, which a level may raise (CCM_FORWARD_HOLD_MARGIN, ps) to forward the clock later: release
+# 1.3 of ccm8k, whose forwarded clock came 15 ps earlier than the grade's, so that the chip timing trial's AXI4-Lite
+# outputs missed setup by 9.9 ps at SS at the plain margin. The outputs' own hold repair follows the later clock, so
+# the gain is small.
+set forward_hold_margin [setting_from_env CCM_FORWARD_HOLD_MARGIN $eco_hold_margin]
 
 # Open the routed design at one corner, with the wires of the round before extracted as sign-off extracts them
 # Each round times one mode at one corner, as sign-off does.
@@ -58,7 +63,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
   set forward_slack [get_property [get_ports $forward_port] slack_min]
   set added 0
-  while {$forward_slack < $eco_hold_margin && $added < $delay_limit} {
+  while {$forward_slack < $forward_hold_margin && $added < $delay_limit} {
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_ports $forward_port] \
       -buffer_name ${forward_port}_delay -net_name ${forward_port}_delay]
     set_dont_touch $buffer
@@ -67,7 +72,7 @@ if {$mode eq "func"} {
     puts [format "added %s (%s) before %s: hold slack %.1f ps" [get_full_name $buffer] $delay_cell $forward_port \
       $forward_slack]
   }
-  if {$forward_slack < $eco_hold_margin} {
+  if {$forward_slack < $forward_hold_margin} {
     stop_flow "$forward_port still misses hold by [format %.1f $forward_slack] ps after $added buffers"
   }
 }
