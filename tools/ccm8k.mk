@@ -62,21 +62,26 @@ ccm8k-rtl-checks: $(CCM8K_LIST) $(MACRO_COUNTS_INPUTS) $(SETTLE_BENCH)
 	done; \
 	exit $$status
 
-# Hold the final layout's SRAM read path to a register at once, and see the check fail on a copy with a buffer put in
-.PHONY: ccm8k-read-path
-ccm8k-read-path: tests/structure/read_path.tcl
-	@test -f $(CCM8K_LAYOUT)/ccm_final.def || { echo "FAIL ccm8k read path: $(CCM8K_LAYOUT)/ccm_final.def not found"; exit 1; }
+# Hold a final layout's SRAM read path to a register at once, and see the check fail on a copy with a buffer put in
+# 1: level, 2: layout folder
+define read_path_check
+.PHONY: $(1)-read-path
+$(1)-read-path: tests/structure/read_path.tcl
+	@test -f $(2)/ccm_final.def || { echo "FAIL $(1) read path: $(2)/ccm_final.def not found"; exit 1; }
 	@status=0; \
-	READ_PATH_DEF=$(CCM8K_LAYOUT)/ccm_final.def timeout 600 $(OPENROAD) -no_splash -exit tests/structure/read_path.tcl \
-	  > $(CCM8K_LAYOUT)/logs/read_path.log 2>&1 || status=1; \
-	grep "^read path" $(CCM8K_LAYOUT)/logs/read_path.log | tail -n 2; \
-	grep -qx "read path: PASS" $(CCM8K_LAYOUT)/logs/read_path.log || status=1; \
-	READ_PATH_BREAK=1 READ_PATH_DEF=$(CCM8K_LAYOUT)/ccm_final.def timeout 600 $(OPENROAD) -no_splash -exit \
-	  tests/structure/read_path.tcl > $(CCM8K_LAYOUT)/logs/read_path_broken.log 2>&1; \
-	if grep -qx "read path: FAIL" $(CCM8K_LAYOUT)/logs/read_path_broken.log \
-	  && grep -q "drives read_path_break/A" $(CCM8K_LAYOUT)/logs/read_path_broken.log; then \
-	  echo "PASS ccm8k read path: the check fails on a copy with a buffer after a read data pin"; \
+	READ_PATH_DEF=$(2)/ccm_final.def timeout 600 $$(OPENROAD) -no_splash -exit tests/structure/read_path.tcl \
+	  > $(2)/logs/read_path.log 2>&1 || status=1; \
+	grep "^read path" $(2)/logs/read_path.log | tail -n 2; \
+	grep -qx "read path: PASS" $(2)/logs/read_path.log || status=1; \
+	READ_PATH_BREAK=1 READ_PATH_DEF=$(2)/ccm_final.def timeout 600 $$(OPENROAD) -no_splash -exit \
+	  tests/structure/read_path.tcl > $(2)/logs/read_path_broken.log 2>&1; \
+	if grep -qx "read path: FAIL" $(2)/logs/read_path_broken.log \
+	  && grep -q "drives read_path_break/A" $(2)/logs/read_path_broken.log; then \
+	  echo "PASS $(1) read path: the check fails on a copy with a buffer after a read data pin"; \
 	else \
-	  echo "FAIL ccm8k read path: the check did not fail on the broken copy"; status=1; \
+	  echo "FAIL $(1) read path: the check did not fail on the broken copy"; status=1; \
 	fi; \
-	exit $$status
+	exit $$$$status
+endef
+
+$(eval $(call read_path_check,ccm8k,$(CCM8K_LAYOUT)))
