@@ -71,18 +71,21 @@ CI_LANES := \
 ci:
 	bash scripts/ci_steps.sh --first ci-prepare $(CI_LANES)
 
-# Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5, release 1.2 of both blocks and the
-# speed grade ccm8k, each with the project's own scripts
-# Three lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
-# database, ccm5 and then ccm5-lp, and ccm-lp and then ccm8k. A lane goes on after a failed level, and the run fails if any does.
-SIGNOFF_LANES := base five nine
+# Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5, release 1.2 of both blocks, the
+# speed grade ccm8k and its release 1.3, each with the project's own scripts
+# Four lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
+# database, ccm5 and then ccm5-lp, ccm-lp and then ccm8k, and release 1.3 of ccm8k with its spare, revision and
+# read path checks and the metal trial. A lane goes on after a failed level, and the run fails if any does.
+SIGNOFF_LANES := base five nine spare
 signoff_lane_base := signoff-ccm eco-signoff
 signoff_lane_five := ccm5-signoff ccm5-lp-signoff
 signoff_lane_nine := ccm-lp-signoff ccm8k-signoff ccm8k-read-path
+signoff_lane_spare := ccm8k-spare-signoff ccm8k-spare-read-path ccm8k-spare-spares ccm8k-spare-revision-final \
+  ccm8k-spare-metal-trial
 
 signoff:
 	@mkdir -p $(BUILD)
-	$(MAKE) --no-print-directory -k -j 3 $(addprefix signoff-lane-,$(SIGNOFF_LANES)); status=$$?; \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix signoff-lane-,$(SIGNOFF_LANES)); status=$$?; \
 	for lane in $(SIGNOFF_LANES); do echo "== lane $$lane, $(BUILD)/signoff-lane-$$lane.log"; \
 	  grep -h "^SIGNOFF \|: PASS\|: FAIL\|PASS$$\|FAIL$$\|^register fanout" $(BUILD)/signoff-lane-$$lane.log; done; \
 	exit $$status
