@@ -78,12 +78,57 @@ def split_concatenation(text):
     return [net for net in nets if net.strip()]
 
 
+def unlink(text, name, ports, cells):
+    # Gather each instance's cells by their names, the box's path in front
+    cell_names = {cell_name: (cell, connections) for cell, cell_name, connections in cells}
+    pattern = re.compile(r"^\s*(\w+)\s+\\(\S+)\.(\w+)\s+\((.*?)\);\n", re.S | re.M)
+    found = {}
+    for match in pattern.finditer(text):
+        cell, path, cell_name, pins = match.groups()
+        if cell_name in cell_names and cell_names[cell_name][0] == cell:
+            found.setdefault(path, []).append((match, cell_name, pins))
+    if not found:
+        fail(f"no cells of {name} found")
+
+    for path, matches in found.items():
+        if len(matches) != len(cells):
+            fail(f"{path}: {len(matches)} of the {len(cells)} cells of {name} found")
+
+        # Take each port bit's net from the pin that the module connects to it
+        bits = {}
+        for match, cell_name, pins in matches:
+            nets = dict(re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^)\s]*)\s*\)", pins))
+            for pin, expression in cell_names[cell_name][1]:
+                if expression:
+                    net = nets.get(pin, "").strip()
+                    if not net:
+                        fail(f"{path}.{cell_name}: pin {pin} has no net for {expression}")
+                    bits[expression] = net + " " if net.startswith("\\") else net
+        connections = []
+        for port, width in ports.items():
+            if width == 1:
+                connections.append(f".{port}({bits[port]})")
+            else:
+                connections.append(f".{port}({{ " + " , ".join(bits[f"{port}[{bit}]"] for bit in
+                                                               reversed(range(width))) + " })")
+
+        # Put the box in the first cell's place and drop the rest
+        first = min(match.start() for match, _, _ in matches)
+        for match, _, _ in sorted(matches, key=lambda entry: entry[0].start(), reverse=True):
+            text = text[:match.start()] + text[match.end():]
+        text = text[:first] + f"  {name} \\{path}  (\n    " + ",\n    ".join(connections) + "\n  );\n" + text[first:]
+        print(f"link boxes: {len(matches)} cells of {path} put back into a box {name}", flush=True)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Replace black-box instances in a flat netlist by their modules' cells.")
     parser.add_argument("--netlist", required=True, type=Path, help="flat netlist with the black boxes")
     parser.add_argument("--sources", required=True, type=Path, help="file list of the RTL, from the repository's root")
     parser.add_argument("--module", action="append", required=True, help="black-box module, once a module")
     parser.add_argument("--out", required=True, type=Path, help="netlist to write")
+    parser.add_argument("--unlink", action="store_true",
+                        help="put the modules' cells back into black boxes, for a proof against a boxed reference")
     args = parser.parse_args()
 
     text = args.netlist.read_text()
@@ -93,6 +138,10 @@ def main():
         ports, cells = parse_module(name, body)
         print(f"link boxes: {name} from {source.relative_to(ROOT)}: {len(cells)} cells, ports "
               + ", ".join(f"{port}[{width}]" for port, width in ports.items()), flush=True)
+
+        if args.unlink:
+            text = unlink(text, name, ports, cells)
+            continue
 
         # Find every instance of the box in the netlist
         instance_pattern = re.compile(r"^(\s*)" + re.escape(name) + r"\s+(\\\S+\s|\w+)\s*\((.*?)\);\n", re.S | re.M)

@@ -46,6 +46,7 @@ STAGES = [
     (r"^u_loader\.", None, "control", "grid loader"),
     (r"^(core_reset|control_reset|control_delay_n|control_settled|u_clock_div|u_core_reset_sync|u_ctl_reset_sync)\b",
      None, "clock", "clock and resets"),
+    (r"^spare_\d+_flop_\d+\b", None, "spare", "spare flops (release 1.3)"),
 ]
 STAGE_PATTERNS = [(re.compile(pattern), edge, stage, unit) for pattern, edge, stage, unit in STAGES]
 
