@@ -40,4 +40,5 @@ eqcheck:
 	@test -n "$(NETLIST)" || { echo "eqcheck: give NETLIST=path"; exit 2; }
 	BUILD=$(BUILD) python3 tools/eqcheck/run_eqcheck.py $(NETLIST) --name $(basename $(notdir $(NETLIST))) \
 	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) --budget $(EQCHECK_BUDGET_S) \
-	  $(if $(SYNTH_LANES),--lanes $(SYNTH_LANES)) $(if $(SYNTH_LIST),--rtl-list $(SYNTH_LIST))
+	  $(if $(SYNTH_LANES),--lanes $(SYNTH_LANES)) $(if $(SYNTH_LIST),--rtl-list $(SYNTH_LIST)) \
+	  $(addprefix --blackbox ,$(SYNTH_BLACKBOX))

@@ -66,6 +66,9 @@ def main():
     parser.add_argument("--lanes", help="LANES of a trial synthesis; the RTL default otherwise")
     parser.add_argument("--rtl-list", type=Path, help="file list of another RTL, such as an ECO's patched copy, "
                         "with paths from the repository's root")
+    parser.add_argument("--blackbox", action="append", default=[],
+                        help="module that synthesis kept as a black box; the reference keeps it too, and its cells "
+                             "in the netlist are put back into a box, so that the synthesis stages match")
     args = parser.parse_args()
 
     # Work in the real folder, since the checker refuses paths through links
@@ -89,6 +92,8 @@ def main():
         command += ["--lib", str(path)]
     if args.lanes:
         command += ["-G", f"LANES={args.lanes}"]
+    for module in args.blackbox:
+        command += ["--blackbox", module]
     print("writing the reference", flush=True)
     rtl_list = None
     if args.rtl_list:
@@ -103,7 +108,15 @@ def main():
     golden_x = "dont_care" if {"x", "undriven", "full_case", "parallel_case"} & kinds else "free"
 
     # Copy the netlist and the hints
-    drop_scan_outputs(args.netlist, inputs / "net.v")
+    netlist = args.netlist
+    if args.blackbox:
+        netlist = inputs / "boxed.v"
+        result = subprocess.run([sys.executable, str(ROOT / "scripts" / "link_boxes.py"), "--unlink",
+                                 "--netlist", str(args.netlist), "--sources", str(rtl_list or ROOT / "rtl" / "ccm.f"),
+                                 "--out", str(netlist)] + [word for module in args.blackbox for word in ("--module", module)])
+        if result.returncode != 0:
+            sys.exit(f"FAIL: the boxes' cells were not put back into boxes (exit {result.returncode})")
+    drop_scan_outputs(netlist, inputs / "net.v")
     hints = ""
     if args.stages:
         if not args.stages.is_dir():
