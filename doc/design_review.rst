@@ -643,5 +643,79 @@ changes the function or a layout of any release.
      - Independent CI steps run side by side. CI is run again on a clean
        clone of the landing commit, and the seven-level ``make signoff`` is run
        from one clean checkout of one commit.
-     - the CI run and the sign-off run of this release, runs ci-8 and
-       signoff-8, recorded in ``runs/`` when they are made
+     - runs ``ci-8`` (CI in five lanes on a clean clone) and ``signoff-8``
+       (seven levels from one clean checkout of a51144b), run record
+       "Release 1.3 of ccm8k"
+
+Release 1.3 of ccm8k
+--------------------
+
+The plan for release 1.3 of ``ccm8k`` (spare clusters and metal-configurable
+revision cells) was reviewed against the grade as built. The rows T1 to T5
+are the plan review's, and F4 is a finding on ``ccm8k`` that the release
+takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - The locked testbench expects ``REVISION`` 1 in ``STATUS`` (release 1.1's
+       patches), so a block reading 3 fails every bench, gate-level, mutant and
+       coverage run.
+     - The level's own patches set the model, the testbench's expected
+       ``STATUS`` and the cases generated from the model to ``REVISION`` 3.
+     - ``make ccm8k-spare-ci`` (15 of 15 bench runs, mutants, coverage); the
+       sign-off of ``ccm8k-spare`` in ``signoff-8``
+   * - T2
+     - high
+     - A dont_touch wrapper does not stop synthesis from folding a constant
+       revision into the read multiplexer and dropping the open tie cells, so
+       a moved net would change nothing.
+     - Synthesis reads the wrapper as a black box and its eight tie cells are
+       linked into the netlist after it; a check traces each revision bit of
+       the read data to its tie cell with the opposite cell beside it.
+     - ``make ccm8k-spare-revision-synth`` (passes on the release, fails on
+       the ``ccm8k`` synthesis) and ``ccm8k-spare-revision-final`` (pairs 0.49
+       to 1.03 um apart); the gate-level ``STATUS`` read (3 on the release, 1
+       on ``ccm8k``)
+   * - T3
+     - medium
+     - A ``[frozen]`` check alone passes a metal change whose bit still reads
+       the old value, an open left by the route, or an antenna fault.
+     - The metal trial reads ``STATUS`` from its own routed netlist and is
+       judged with routing, antenna, DRC, LVS and slack beside frozen, with
+       the rerouted nets counted.
+     - ``make ccm8k-spare-metal-trial`` (``REVISION`` 4 read, 5 nets
+       rerouted, frozen, routing, DRC, LVS and slack passed)
+   * - T4
+     - medium
+     - A spare flop on ``clk`` behind an AXI4-Lite input captures a 600 MHz
+       input in one 833 ps cycle.
+     - Clusters among the control registers take their flops from the
+       ungated ``ctl_clk`` net and join chain 0.
+     - ``make ccm8k-spare-spares`` (13 ``ctl_clk`` clusters, every
+       ``ctl_clk`` register within 12.96 um of one); chain table in the
+       integration notes
+   * - T5
+     - low
+     - The plan counted 1,000 cells and 130 um2 for 100 clusters, which holds
+       only with the barred xp sizes.
+     - The plan's table is corrected to 12 cells and 1.735 um2 a cluster.
+     - the spare stage's count: 124 clusters, 1,488 cells, 215.1 um2
+   * - F4
+     - low
+     - ``ccm8k``'s bank 7 macro clock came 1.3 ps after its registers at FF
+       where the flow aims at a 50 ps lead, and nothing reported it. The first
+       1.3 layout gave -2.0 ps on bank 3: the feed stood at the root net's
+       nearest cell, which comes late on that long net.
+     - Each bank's lead is reported at the tree stage, and the level searches
+       the feed's place along its source net.
+     - the tree stage's bank lines of ``ccm8k-spare``: 18.1 to 30.7 ps on all
+       eight banks (run record "Release 1.3 of ccm8k")

@@ -858,6 +858,142 @@ the chain table above.
 
 .. include:: port_timing_ccm8k.rst
 
+Release 1.3 of ccm8k
+--------------------
+
+Release 1.3 of ``ccm8k`` is the speed grade laid out again with spare cells and
+revision cells, so that a fault found after tape-out can be mended in the metal
+and via masks alone. Its ports, registers, resets, latency and handshakes are
+those of ``ccm8k``, and so are the outline, pins, order of pins, M7 bands and
+supply pins: the abstract equals that of ``ccm8k`` in outline, pins and
+obstructions on M1 to M8, and the hand-off cell is again ``ccm8k``, so the
+release takes the grade's slot. ``make ccm8k-spare-handoff`` builds the set, and
+the LEF and Liberty models are committed under ``views/ccm8k_1_3/``. The
+figures below come from run ``ccm8k-spare-5`` and sign-off run ``signoff-8``.
+
+Revision
+~~~~~~~~
+
+``STATUS.REVISION`` reads 3 (section "STATUS in each release"). Each bit comes
+from a pair of tie cells under ``u_csr.u_revision``: ``u_bit<i>_high`` (TIEHIx1)
+and ``u_bit<i>_low`` (TIELOx1), one driving the bit and the other placed beside
+it with its output open (0.49 to 1.03 um apart, centre to centre). To give a
+later metal-only change another revision, you move a bit's net from its driving
+cell to the open one.
+
+Clocks, insertion and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Drive ``clk`` at 1.2 GHz and take ``ctl_clk_out`` at 600 MHz as for ``ccm8k``.
+Balance your tree to the new insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ``ccm8k``
+   * - Mean ``clk`` insertion at SS and FF
+     - 284.7 ps, 160.9 ps
+     - 297.3 ps, 167.8 ps
+   * - Mean ``ctl_clk`` insertion at SS and FF
+     - 280.4 ps, 158.4 ps
+     - 295.9 ps, 168.1 ps
+   * - ``s_axis_*`` inputs, setup and hold at SS
+     - -22.9 ps, 180.8 ps
+     - -10.0 ps, 156.6 ps
+   * - ``s_axil_*`` inputs, setup and hold at SS
+     - -21.8 ps, 157.1 ps
+     - -28.9 ps, 172.4 ps
+   * - ``m_axis_*`` outputs, shortest and longest at SS
+     - 352.2 ps, 427.2 ps
+     - 354.3 ps, 451.3 ps
+   * - ``s_axil_*`` outputs, shortest and longest at SS
+     - 391.9 ps, 489.6 ps
+     - 376.9 ps, 464.8 ps
+   * - ``ctl_clk_out``, shortest and longest at SS
+     - 312.8 ps, 349.5 ps
+     - 304.4 ps, 334.2 ps
+
+The chip timing trial with the release 1.3 models at 1.2 GHz and the two-cycle
+exception meets AXI4-Lite input setup with +57.5 ps at SS and both directions at
+FF (+248.9 and +237.5 ps), and hold everywhere, but misses output setup at SS by
+8.5 ps (``ccm8k``: +4.0 ps). The handshake outputs that the settle mark gates
+leave up to 489.6 ps after ``clk``, while the forwarded clock leaves from 312.8
+ps, and the trial's fabric adds four hold buffers on each output. Before you
+tape out with release 1.3, give the fabric's AXI4-Lite output registers about
+10 ps of useful skew or use fewer hold buffers there, and time the chip with
+these models. Without the exception the trial fails as before.
+
+.. include:: port_timing_ccm8k_spare.rst
+
+Scan chains
+~~~~~~~~~~~
+
+The spare flops are in the chains of their clock, so a full load takes 710
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each chain
+     - Data at ``scan_out``
+   * - 0
+     - ``ctl_clk``
+     - 285
+     - inverted
+   * - 1 to 7, 9 to 14
+     - ``clk``
+     - 709
+     - inverted
+   * - 8, 15
+     - ``clk``
+     - 710
+     - not inverted
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+There are 124 clusters of 12 cells, 1,488 cells and 215.1 um2 in all. Each holds
+two SDFHx1 scan flops, two NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an
+XOR2x1, an INVx1, a BUFx4 and a TIELOx1 that holds every spare input. They stand
+on a lattice over the rows and down the middle of each channel between the
+macros (103), among the AXI4-Lite and control registers, the pixel input
+registers, the output queue and the matrix's last stage (10), and where a
+register was still out of reach (11). 111 clusters take ``clk`` and 13 take
+``ctl_clk``. Every register has both flops of a cluster of its own clock within
+13.45 um (``clk``) or 12.96 um (``ctl_clk``), Manhattan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - What it is
+   * - ``spare_<n>_<kind>_<i>``
+     - cell ``i`` of kind ``flop``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``,
+       ``xor2``, ``inv``, ``buf`` or ``tie`` in cluster ``n``
+   * - ``spare_<n>_tie``
+     - the net of the cluster's tie cell, on every spare input
+   * - ``spare_<n>_flop_<i>_qn``
+     - a spare flop's output, which continues its scan chain
+
+The spare gates and tie nets are dont_touch, and every spare cell is fixed. A
+spare flop hangs on the ungated tree of its clock and is balanced with the
+registers around it, with its scan input, scan enable and clock in place, so a
+fix that takes one adds no clock change and keeps the chain. To use a spare in a
+metal-only fix, you release the dont_touch on the cells and nets that you
+change, move their pins from the tie net to the nets of the fix, and reroute
+only the changed nets. A flop taken as a functional register keeps its place in
+the chain, so the chain table stays; its D then comes from the fix. Afterwards
+rebuild the views from the changed database with the level's view targets, and
+rerun the chip timing trial, gate-level simulation and equivalence.
+``make ccm8k-spare-metal-trial`` is a worked example (run record "Release 1.3
+of ccm8k"): it moves revision bits 0 and 1 to their low cells and drives bit 2
+from the nearest spare inverter, reroutes five nets on M1 to M4 and reads
+``REVISION`` 4 from the changed netlist.
+
 Placement
 ---------
 

@@ -43,10 +43,10 @@ release 1.1 on, the revision in bits 15:12 (``REVISION``). Release 1.0 has no
      - 9
      - 1
      - not needed
-   * - 1.3 of ``ccm8k``, being built
+   * - 1.3 of ``ccm8k``
      - ``ccm8k``
      - 9
-     - 3, the planned value
+     - 3
      - not needed
 
 In releases 1.0, 1.1 and ``ccm5``, ``ctl_clk`` stands still while both resets
@@ -75,5 +75,7 @@ Several releases read alike, and firmware must then act as follows:
   ``STATUS``.
 - ``LANES`` 5 with ``REVISION`` 1 is ``ccm5`` or its release 1.2, which differ
   for firmware only in the power-up wait.
-- ``REVISION`` 3 will mark release 1.3 of ``ccm8k`` apart from every earlier
-  release. It is the planned value of a release that has not been signed off.
+- ``REVISION`` 3 marks release 1.3 of ``ccm8k`` apart from every earlier
+  release. Its four bits come from tie cells that a metal-only change can
+  rewire, so a later metal fix of that release may read another value, which
+  its notes give.
