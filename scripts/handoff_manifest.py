@@ -48,6 +48,21 @@ RELEASES = {
                 "implant layers' obstructions follow the new placement",
         ".v": "final netlist with scan chains, without tap and filler cells, with the top module named ccm5",
     }),
+    "ccm8k": ("ccm8k", "speed grade ccm8k", {
+        ".gds": "layout of the block under the top cell ccm8k, with the cells as instances and the SRAM macros as "
+                "outlines",
+        ".lef": "abstract: outline, signal pins, M8 supply pins and the obstructions on M1 to M8 as in release 1.2 "
+                "of ccm, under the cell name ccm8k; the implant layers' obstructions follow the new placement",
+        ".v": "final netlist with scan chains, without tap and filler cells, with the top module named ccm8k",
+    }),
+    "ccm8k-spare": ("ccm8k", "release 1.3 of ccm8k", {
+        ".gds": "layout of the block under the top cell ccm8k, with the spare clusters and revision cells, the "
+                "cells as instances and the SRAM macros as outlines",
+        ".lef": "abstract: outline, signal pins, M8 supply pins and the obstructions on M1 to M8 as in ccm8k; the "
+                "implant layers' obstructions follow the new placement",
+        ".v": "final netlist with scan chains, spare cells and revision cells, without tap and filler cells, with "
+              "the top module named ccm8k",
+    }),
 }
 
 
