@@ -71,7 +71,8 @@ class Netlist:
                     flops.append((name, parity))
                 elif re.match(r"(BUF|HB)", cell) and pin == "A" and "Y" in self.pins[name]:
                     stack.append((self.pins[name]["Y"], parity))
-                elif cell.startswith("INV") and pin == "A" and "Y" in self.pins[name]:
+                # Repair may put a clock inverter (CKINVDC) on a data net, and it inverts as any other
+                elif re.match(r"(INV|CKINV)", cell) and pin == "A" and "Y" in self.pins[name]:
                     stack.append((self.pins[name]["Y"], parity ^ 1))
             for target in self.assigned[current]:
                 stack.append((target, parity))
