@@ -337,6 +337,81 @@ passed`` at the release bars (run ``release-6``). The chip timing trial with the
 two-cycle exception and fails without it. The grade needed no timing exception
 of its own and no stage.
 
+Release 1.3 of ccm8k
+--------------------
+
+Release 1.3 of ``ccm8k`` is the grade laid out again with 124 spare clusters
+and four pairs of revision cells, so that a fault found after tape-out can be
+mended in the metal and via layers alone. Its function is that of ``ccm8k``
+but for ``STATUS.REVISION``, which reads 3, and it keeps the grade's outline,
+pins, bands, supply pins, abstract and cell name ``ccm8k``. Its sources are the
+grade's copy with the patches in ``spare/``, ``make ccm8k-spare-handoff``
+builds its set, and its models are committed under ``views/ccm8k_1_3/``. The
+run record "Release 1.3 of ccm8k" tells how it was built and closed, and the
+integration notes, section "Release 1.3 of ccm8k", how a metal fix uses the
+spares.
+
+.. figure:: img/ccm8k_spare_routed.png
+   :width: 380
+   :alt: Routed release 1.3 of ccm8k: the spare clusters marked in blue on a lattice over the standard cells and down each channel between the SRAM macros
+
+   Release 1.3 of ``ccm8k`` as routed in run ``ccm8k-spare-5``, with its spare
+   clusters marked.
+
+Against ``ccm8k``, from the sign-off runs ``signoff-8`` and ``signoff-7`` and,
+where a row says so, the flow's clock report of each final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ``ccm8k``
+   * - Setup at SS, hold at FF and SS
+     - +42.7, +10.0, +29.4 ps
+     - +42.4, +10.2, +30.5 ps
+   * - Cells after synthesis
+     - 44,143 (the eight revision cells among them)
+     - 44,139
+   * - Cells and standard-cell area in the final layout
+     - 53,755, 8,424 um2
+     - 52,100, 8,223 um2
+   * - Spare clusters, cells, area
+     - 124, 1,488, 215.1 um2
+     - none
+   * - Clock tree (clock report): ``clk`` buffers, mean insertion at SS and FF, skew at SS
+     - 698, 284.7 and 160.9 ps, 30.8 ps
+     - 714, 297.3 and 167.8 ps, 42.2 ps
+   * - Hold buffers in the final layout
+     - 5,822
+     - 5,670
+   * - Power on the workload at TT, goal at most 45.5 mW
+     - 41.4 mW
+     - 40.6 mW
+   * - Energy per pixel over the whole workload run
+     - 78.3 pJ (320.6 nJ over 7.75 us)
+     - 76.9 pJ
+   * - Static IR drop, VDD and VSS
+     - 0.70%, 0.67%
+     - 0.49%, 0.72%
+   * - Wire length
+     - 350,237 um
+     - 339,369 um
+   * - Scan chains, flops
+     - 16 of 285 to 710
+     - 16 of 259 to 695
+
+In run ``signoff-8`` the release gave ``SIGNOFF OPEN``: every check passed but
+the equivalence of the final netlist with its synthesis, which leaves five
+``ctl_clk`` spare flops undecided and stands on the pending list with
+eqcheck's proof against the RTL in its place. The spare, revision cell, read
+path, macro count and register fanout checks passed; the scan shift run passed
+once the chain tracer followed a clock inverter that repair had put on a data
+net. The metal trial passed frozen, routing, DRC, LVS and slack and read
+``REVISION`` 4 from its netlist. The chip timing trial with the release 1.3
+models misses AXI4-Lite output setup at SS by 8.5 ps, which also stands on the
+pending list.
+
 Open points
 -----------
 

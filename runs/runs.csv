@@ -65,3 +65,12 @@ ccm8k-6,2026-12-22 21:20,make ccm8k-final (BUFx12 at ctl_clk_out and as its hold
 signoff-7,2026-12-22 22:34,make signoff SIGNOFF_ARGS=--record (clean clone of fa395fa; brought to 012c27c before ccm8k's turn),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of six levels (all SIGNOFF PASS; 67 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139,7713 / 7746 / 5708 / 5758 / 8047 / 8223,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2,0,0 outside stock classes,signoff.rst
 ci-7,2026-12-22 22:46,bash .ci/run (clean clone of 012c27c; empty HOME),six levels,9 and 5,24 CI steps (23 passed; k8-datapath failed on a missing rule; 22 min 26 s),,,,,,,,signoff.rst
 release-6,2026-12-22 22:58,signoff run signoff/ccm8k.toml --release -j 4 (same clone as signoff-7),speed grade ccm8k,9,release sign-off (SIGNOFF PASS; record 21 of 21),44139,8223,42.4,0.0,10.2,0,0 outside stock classes,signoff.rst
+ccm8k-spare-1,2026-12-23 00:27,make ccm8k-spare-final (first layout with 124 spare clusters),ccm8k release 1.3,9,final timing (bank 3 macro clock lead -2.0 ps at FF),44143,,53.3,0.0,10.0,0,0,ccm8k_spare.rst
+ccm8k-spare-2,2026-12-23 00:50,make ccm8k-spare-final (bank clock feeds searched along their source net),ccm8k release 1.3,9,final timing (leads 18.1 to 30.7 ps; chip timing trial AXI4-Lite output -9.9 ps at SS),44143,,40.2,0.0,10.0,0,0,ccm8k_spare.rst
+ccm8k-spare-signoff-1,2026-12-23 01:19,make ccm8k-spare-signoff (work tree; run ccm8k-spare-2),ccm8k release 1.3,9,full sign-off (FAIL: equiv 5 ctl_clk spare flops undecided; rebuilt and record not yet committed),44139,8420,40.2,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst
+ccm8k-spare-3,2026-12-23 01:40,make ccm8k-spare-final (ctl_clk_out fed 60 ps behind the control registers' mean),ccm8k release 1.3,9,final timing and views (chip timing trial AXI4-Lite output -21.1 ps at SS),44143,,81.3,0.0,10.1,0,0,ccm8k_spare.rst
+ccm8k-spare-4,2026-12-23 01:55,make ccm8k-spare-final (ctl_clk_out delayed to 40 ps of hold slack),ccm8k release 1.3,9,final timing and views (chip timing trial AXI4-Lite output -19.6 ps at SS),44143,,42.5,0.0,10.0,0,0,ccm8k_spare.rst
+ccm8k-spare-5,2026-12-23 02:05,make ccm8k-spare-final (ctl_clk_out delayed to 20 ps of hold slack; kept),ccm8k release 1.3,9,final timing and views (chip timing trial AXI4-Lite output -8.5 ps at SS; pending),44143,,42.7,0.0,10.0,0,0,ccm8k_spare.rst
+signoff-8,2026-12-23 02:30,make signoff SIGNOFF_ARGS=--record (one clean clone of a51144b; empty HOME; no update during the run),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3,9 and 5,GDS and full sign-off of seven levels (six SIGNOFF PASS; ccm8k-spare SIGNOFF OPEN on its pending equivalence item; its scan shift run failed on a tracer fault fixed after; 61 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44139,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8424,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 42.7,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 10.0,0,0 outside stock classes,ccm8k_spare.rst
+metal-trial-1,2026-12-23 03:18,make ccm8k-spare-metal-trial (within signoff-8),ccm8k release 1.3 metal-only trial,9,routed trial and --only sign-off (frozen routing DRC LVS slack passed; 5 nets rerouted; REVISION 4 read),44139,8424,42.7,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst
+release-7,2026-12-23 03:20,signoff run signoff/ccm8k_spare.toml --release -j 4 (same clone as signoff-8),ccm8k release 1.3,9,release sign-off (SIGNOFF FAIL: equiv with 5 ctl_clk spare flops undecided; 29 passed),44139,8424,42.7,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst

@@ -110,3 +110,22 @@ ccm8k,setup_slack_ns,0.042386
 ccm8k,synth_cells,44139
 ccm8k,timed_endpoints,43342
 ccm8k,wire_length_um,339369
+ccm8k-spare,bench_cycles,9311
+ccm8k-spare,bench_latency_cycles,17
+ccm8k-spare,bench_rate_pct,100
+ccm8k-spare,bench_stream_begin_ns,4305.2
+ccm8k-spare,bench_stream_end_ns,7712.2
+ccm8k-spare,cell_area_um2,8424.38
+ccm8k-spare,core_area_um2,34113
+ccm8k-spare,die_area_um2,35753
+ccm8k-spare,excepted_endpoints,18
+ccm8k-spare,exceptions,7
+ccm8k-spare,hold_slack_ns,0.010031
+ccm8k-spare,max_delays_ns,0.833
+ccm8k-spare,multicycles,3
+ccm8k-spare,period_ns,0.833
+ccm8k-spare,power_mw,41.3855
+ccm8k-spare,setup_slack_ns,0.042685
+ccm8k-spare,synth_cells,44139
+ccm8k-spare,timed_endpoints,43840
+ccm8k-spare,wire_length_um,350237
