@@ -60,7 +60,7 @@ ci-prepare:
 
 # Run every CI step in five lanes side by side, after the shared copies and syntheses, and count the results
 # Each lane owns what it builds: the 1.0 layout in the second, the grade's own benches in the fourth. The lanes are
-# balanced on the steps' times in a serial run (about 29 minutes in all), and each signoff run takes four jobs.
+# balanced on the steps' times in a serial run, and each signoff run takes four jobs.
 CI_LANES := \
   "model-test unit signoff-ci eco-ci ccm5-ci nodes-y-case reuse-cases abstract-route abstract-route-closed" \
   "synth layout equivalence early ccm-lp-ci ccm-lp-early settle-mark macro-counts" \

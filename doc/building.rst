@@ -8,7 +8,7 @@ ASAP7 platform is read from ``$FLOW_HOME/platforms/asap7``. Every generated
 file goes to ``build/``, which is never committed. The release 1.0 flow builds
 in ``build/`` itself, and each later level in a folder of its own below it
 (``build/eco``, ``build/ccm5``, ``build/ccm-lp``, ``build/ccm5-lp`` and
-``build/ccm8k``), from a copy of the frozen sources with its release's patches
+``build/ccm8k``, ``build/ccm8k-spare``), from a copy of the frozen sources with its release's patches
 applied in ``src/``.
 
 Targets
@@ -29,8 +29,11 @@ Targets
        and of both 1.2 syntheses, the ``NODES_Y`` case, the read reuse cases,
        the settle mark's checks, the macro counts, the speed grade's lock,
        design, testbench, mutants, coverage and early check with its port and
-       datapath benches, and the abstract routing trials. It ends with a line
-       ``N passed, N failed``. This is the project's test command.
+       datapath benches, release 1.3's lock, design, testbench, mutants,
+       coverage and early check with its revision cell check and ``STATUS``
+       read, and the abstract routing trials, in five lanes side by side after
+       one step that builds the shared copies and syntheses. It ends with a
+       line ``N passed, N failed in N s``. This is the project's test command.
    * - ``make synth``
      - Synthesis into ``build/synth/ccm.v``, with the cell count by unit.
    * - ``make layout``
@@ -41,13 +44,14 @@ Targets
    * - ``make signoff``
      - The whole flow from a clean checkout to GDS and the hand-off views,
        the sign-off command on that build and the project's own target
-       scripts, for six levels in three lanes side by side: release 1.0
+       scripts, for seven levels in four lanes side by side: release 1.0
        (``make signoff-ccm``) and then the release 1.1 ECO built on it
        (``make eco-signoff``), ``ccm5`` (``make ccm5-signoff``) and then
        ``ccm5-lp`` (``make ccm5-lp-signoff``), and ``ccm-lp`` (``make
        ccm-lp-signoff``) and then the speed grade ``ccm8k`` (``make
-       ccm8k-signoff``, ``make ccm8k-read-path``). From a clean checkout it
-       took 67 minutes (run ``signoff-7``).
+       ccm8k-signoff``, ``make ccm8k-read-path``), and release 1.3 of
+       ``ccm8k`` with its own checks and the metal trial. From one clean
+       checkout it took 61 minutes (run ``signoff-8``).
    * - ``make views``, ``make gds``
      - The hand-off views (LEF, Liberty at SS and FF, SPEF, netlist, SDC of
        both modes) and the GDS, in ``build/layout/``.
@@ -144,16 +148,41 @@ Targets
    * - ``make k8-ports``, ``make k8-datapath``, ``make ccm8k-rtl-checks``
      - The grade's port and datapath benches against release 1.2, with their
        failing copies, and the macro counts and settle bench on its RTL.
+   * - ``make ccm8k-spare-final ccm8k-spare-views``, ``make ccm8k-spare-handoff``
+     - Release 1.3 of ``ccm8k``: the grade's copy with the patches in
+       ``spare/``, synthesis with the revision wrapper as a black box, the flow
+       with the spare stage, the views and the hand-off set named ``ccm8k``.
+   * - ``make ccm8k-spare-signoff``, ``make ccm8k-spare-spares``,
+       ``make ccm8k-spare-revision-final``, ``make ccm8k-spare-read-path``
+     - Sign-off of release 1.3 with the project's own scripts, and the spare,
+       revision cell and read path checks on its final layout, each with its
+       failing copy.
+   * - ``make ccm8k-spare-ci ccm8k-spare-early``,
+       ``make ccm8k-spare-revision-synth ccm8k-spare-revision-read``,
+       ``make revision-read NETLIST=... EXPECT=...``
+     - Release 1.3's CI checks, the revision cell check on its synthesis and on
+       the grade's, and the gate-level ``STATUS`` read of a netlist.
+   * - ``make ccm8k-spare-equivalence``, ``make ccm8k-spare-stage-slack``,
+       ``make ccm8k-spare-picture``
+     - Equivalence of release 1.3's placed and final netlists with the RTL, its
+       stage slack table, and its layout picture with the spares marked.
+   * - ``make ccm8k-spare-metal-trial``
+     - A metal-only change on a copy of the routed release 1.3: revision bits
+       moved and one bit through a spare inverter, its GDS, its wiring against
+       the release's, its ``--only`` sign-off and the ``STATUS`` read of both
+       netlists.
    * - ``make chip-timing``
      - Times a block's models in a test top with AXI4-Lite registers on
        ``ctl_clk_out``, with and without the two-cycle exception
        (``CHIP_TIMING_VIEWS=views/ccm5 CHIP_TIMING_CELL=ccm5`` for ``ccm5``,
-       and with ``CHIP_TIMING_PERIOD_PS=833`` for ``ccm8k``).
+       and with ``CHIP_TIMING_PERIOD_PS=833`` for ``ccm8k``, with
+       ``CHIP_TIMING_VIEWS=views/ccm8k_1_3`` for its release 1.3).
    * - ``make mutant-proof mutant-pulse``
      - The equivalence check and the reset pulse sweep of the release 1.1
        mutant survivor. ``mutant-proof`` fails, since no setting is proved.
 
 The hand-off sets are collected in ``build/handoff/`` (1.0),
 ``build/handoff-1.1/``, ``build/handoff-ccm5/``, ``build/handoff-ccm-lp/``,
-``build/handoff-ccm5-lp/`` and ``build/handoff-ccm8k/``, each with a list of its
+``build/handoff-ccm5-lp/``, ``build/handoff-ccm8k/`` and
+``build/handoff-ccm8k-spare/``, each with a list of its
 files.

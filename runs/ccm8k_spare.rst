@@ -364,6 +364,27 @@ flops), and the broken-chain copy still fails.
 failed: equiv``. At the release bars nothing may stay open, so the pending
 equivalence item fails there; every other check passed, the record among them.
 
+Continuous integration
+----------------------
+
+``make ci`` now runs its steps in five lanes side by side after one step that
+builds every shared copy and synthesis, each lane owning what it builds; no
+step was dropped or shortened, and release 1.3 added four. ``bash .ci/run`` on a
+clean clone of 45cdf19 with an empty HOME (run ``ci-8``):
+
+::
+
+    ci: ci-prepare passed in 15 s
+    ci: k8-datapath passed in 424 s
+    ci: ccm8k-ci passed in 306 s
+    ci: ccm8k-spare-ci passed in 265 s
+    29 passed, 0 failed in 616 s
+
+The longest lane (``k8-datapath``, then ``k8-ports``) took 589 s. The steps'
+own times add up to 2,565 s, about 43 minutes, which is what they would take one
+after another while five lanes share the machine; run ``ci-7`` took 22 min 26 s
+for 24 steps one after another on an otherwise idle machine.
+
 Left open
 ---------
 

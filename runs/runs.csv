@@ -74,3 +74,4 @@ ccm8k-spare-5,2026-12-23 02:05,make ccm8k-spare-final (ctl_clk_out delayed to 20
 signoff-8,2026-12-23 02:30,make signoff SIGNOFF_ARGS=--record (one clean clone of a51144b; empty HOME; no update during the run),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3,9 and 5,GDS and full sign-off of seven levels (six SIGNOFF PASS; ccm8k-spare SIGNOFF OPEN on its pending equivalence item; its scan shift run failed on a tracer fault fixed after; 61 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44139,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8424,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 42.7,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 10.0,0,0 outside stock classes,ccm8k_spare.rst
 metal-trial-1,2026-12-23 03:18,make ccm8k-spare-metal-trial (within signoff-8),ccm8k release 1.3 metal-only trial,9,routed trial and --only sign-off (frozen routing DRC LVS slack passed; 5 nets rerouted; REVISION 4 read),44139,8424,42.7,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst
 release-7,2026-12-23 03:20,signoff run signoff/ccm8k_spare.toml --release -j 4 (same clone as signoff-8),ccm8k release 1.3,9,release sign-off (SIGNOFF FAIL: equiv with 5 ctl_clk spare flops undecided; 29 passed),44139,8424,42.7,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst
+ci-8,2026-12-23 03:42,bash .ci/run (clean clone of 45cdf19; empty HOME),seven levels,9 and 5,29 CI steps in five lanes (29 passed; 10 min 17 s),,,,,,,,ccm8k_spare.rst
