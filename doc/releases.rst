@@ -404,7 +404,7 @@ where a row says so, the flow's clock report of each final layout:
 In run ``signoff-8`` the release gave ``SIGNOFF OPEN``: every check passed but
 the equivalence of the final netlist with its synthesis, which leaves five
 ``ctl_clk`` spare flops undecided and stands on the pending list with
-eqcheck's proof against the RTL in its place. The spare, revision cell, read
+the equivalence checker's proof against the RTL in its place. The spare, revision cell, read
 path, macro count and register fanout checks passed; the scan shift run passed
 once the chain tracer followed a clock inverter that repair had put on a data
 net. The metal trial passed frozen, routing, DRC, LVS and slack and read

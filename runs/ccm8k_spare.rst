@@ -260,10 +260,10 @@ scan input of the next flop in the chain, which the check holds in functional
 mode. The ``rtl`` check of the same run passes on the same netlist against the
 RTL, with five spare points resting on random cycles. The check's patience
 setting (4) gave the same five. The item stands as a fault of the check on the
-pending list, and ``make ccm8k-spare-equivalence`` stands in: eqcheck proves
+pending list, and ``make ccm8k-spare-equivalence`` stands in: the equivalence checker proves
 the placed and final netlists equal to the RTL, with the revision cells put back
 into their box on both sides (their value is covered by the revision cell check
-and the ``STATUS`` read). Before that change eqcheck gave no answer on the
+and the ``STATUS`` read). Before that change the checker gave no answer on the
 placed netlist, since the synthesis stages that guide it hold the box.
 
 Metal trial
