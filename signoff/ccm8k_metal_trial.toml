@@ -27,7 +27,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ccm_func.sdc", "constraints/ccm_settle.sdc"]
+sdc = ["constraints/ccm_func.sdc", "constraints/ccm_handshake.sdc"]
 vars = { CCM_CORE_PERIOD_PS = "833", CCM_CONTROL_REFERENCE = "forwarded" }
 
 [[mode]]

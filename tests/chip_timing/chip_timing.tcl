@@ -141,6 +141,47 @@ foreach case {with without} {
 }
 close $stream
 
+# Record the clock-to-pin delays of the forwarded clock's rising edge and of the AXI4-Lite outputs
+# The chip must delay its capture for the earliest output and still meet setup for the latest, so the spread
+# of the outputs against ctl_clk_out is what the output setup above rests on.
+proc pin_delays {pins edges} {
+  set early ""
+  set late ""
+  foreach pin $pins {
+    foreach edge $edges {
+      set min [get_property $pin arrival_min_$edge]
+      set max [get_property $pin arrival_max_$edge]
+      if {$early eq "" || $min < $early} {
+        set early $min
+      }
+      if {$late eq "" || $max > $late} {
+        set late $max
+      }
+    }
+  }
+  return [format "%.1f to %.1f" $early $late]
+}
+set handshake_pins {}
+set other_pins {}
+foreach pin $axil_out {
+  if {[regexp {/s_axil_(awready|wready|bvalid|arready|rvalid)$} [get_full_name $pin]]} {
+    lappend handshake_pins $pin
+  } else {
+    lappend other_pins $pin
+  }
+}
+if {[llength $handshake_pins] != 5} {
+  fail "expected the five AXI4-Lite handshake outputs, found [llength $handshake_pins]"
+}
+set stream [open [file join $out_dir $tag.spread.txt] w]
+foreach {name pins edges} [list ctl_clk_out [get_pins u_block/ctl_clk_out] rise handshakes $handshake_pins {rise fall} \
+  "other outputs" $other_pins {rise fall}] {
+  set line "$name [pin_delays $pins $edges] ps"
+  puts $stream $line
+  puts "chip-timing $tag: clock to pin, $line"
+}
+close $stream
+
 # Judge the cases
 # With the exception every path must meet setup and keep the hold margin. Without it each direction must miss
 # setup, since each half of the exception is then shown to be needed.
