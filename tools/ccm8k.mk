@@ -19,11 +19,12 @@ $(eval $(call macro_counts_final,ccm8k,CCM8K,9))
 
 # Tabulate the worst setup slack of every stage, unit and port group at 833 ps
 # 1: build folder, 2: source kind (synth, placed or routed), 3: netlist, 4: the timer's tool (openroad reads the
-# routed DEF as sign-off does, and the router's tool its placed database)
+# routed DEF as sign-off does, and the router's tool its placed database), 5: settings of a later release, which
+# follow the grade's
 define ccm8k_stage_table
 	@mkdir -p $(1)/stage_slack
 	@echo "stage slack: $(2) of $(1)"
-	@$(CCM8K_SETTINGS) FUNC_SDC_EXTRA=$(LP_SDC) STAGE_SOURCE=$(2) BUILD=$(1) LAYOUT_DIR=$(1)/layout LAYOUT_NETLIST=$(3) \
+	@$(CCM8K_SETTINGS) FUNC_SDC_EXTRA=$(LP_SDC) $(5) STAGE_SOURCE=$(2) BUILD=$(1) LAYOUT_DIR=$(1)/layout LAYOUT_NETLIST=$(3) \
 	  STAGE_DIR=$(1)/stage_slack/$(2) timeout 1200 $(4) -no_splash -threads 4 -exit flow/stage_slack.tcl \
 	  > $(1)/stage_slack/$(2).log 2>&1 || { tail -n 20 $(1)/stage_slack/$(2).log; exit 1; }
 	@grep -h "^stage slack\|^wrote" $(1)/stage_slack/$(2).log

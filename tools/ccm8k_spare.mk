@@ -6,14 +6,18 @@ $(error tools/ccm8k_spare.mk needs CCM8K_OWN_PATCHES: include it after tools/ccm
 endif
 
 # The release's patches follow the grade's: the revision cells, then the model, testbench, specification and design
-# description for REVISION 3
-CCM8K_SPARE_OWN_PATCHES := spare/revision.patch spare/model.patch spare/tests.patch spare/spec.patch
+# description for REVISION 3, and last the AXI4-Lite handshakes taken from clk registers, which the chip timing trial
+# asked for (run record "Release 1.3 of ccm8k")
+CCM8K_SPARE_OWN_PATCHES := spare/revision.patch spare/model.patch spare/tests.patch spare/spec.patch \
+  spare/handshake.patch
 # Synthesis keeps the revision wrapper as a black box, so that the read path keeps its four revision inputs, and
 # the layout adds the spare clusters after the first global placement, searches each bank's clock feed along its
 # source net, and delays ctl_clk_out until its own hold slack is 20 ps, which gives the chip timing trial's AXI4-Lite
-# outputs the most setup of the three settings tried (run record "Release 1.3 of ccm8k")
+# outputs the most setup of the three settings tried (run record "Release 1.3 of ccm8k"). The handshake registers'
+# multicycles take the place of the settle mark's file.
+CCM8K_SPARE_SDC := constraints/ccm_handshake.sdc
 CCM8K_SPARE_SETTINGS := $(CCM8K_SETTINGS) SYNTH_BLACKBOX=ccm_revision CCM_SPARES=1 CCM_MACRO_FEED_SEARCH=1 \
-  CCM_FORWARD_HOLD_MARGIN=20
+  CCM_FORWARD_HOLD_MARGIN=20 FUNC_SDC_EXTRA=$(CCM8K_SPARE_SDC)
 
 $(eval $(call lp_level,ccm8k-spare,CCM8K_SPARE,$(ECO_PATCHES),ccm8k,223.680 159.840,signoff/ccm8k_spare.toml,views/ccm8k_1_3,views/ccm8k/ccm8k.lef,$(CCM8K_OWN_PATCHES) $(CCM8K_SPARE_OWN_PATCHES),$(CCM8K_SPARE_SETTINGS)))
 $(eval $(call macro_counts_final,ccm8k-spare,CCM8K_SPARE,9))
@@ -23,8 +27,8 @@ $(eval $(call read_path_check,ccm8k-spare,$(CCM8K_SPARE_LAYOUT)))
 
 # Tabulate the worst setup slack of every stage, unit and port group at placement and on the final layout
 ccm8k-spare-stage-slack: ccm8k-spare-final
-	$(call ccm8k_stage_table,$(CCM8K_SPARE_BUILD),placed,$(CCM8K_SPARE_BUILD)/synth/ccm.v,$(LAYPNR))
-	$(call ccm8k_stage_table,$(CCM8K_SPARE_BUILD),routed,$(CCM8K_SPARE_LAYOUT)/ccm_final.v,$(OPENROAD))
+	$(call ccm8k_stage_table,$(CCM8K_SPARE_BUILD),placed,$(CCM8K_SPARE_BUILD)/synth/ccm.v,$(LAYPNR),$(CCM8K_SPARE_SETTINGS))
+	$(call ccm8k_stage_table,$(CCM8K_SPARE_BUILD),routed,$(CCM8K_SPARE_LAYOUT)/ccm_final.v,$(OPENROAD),$(CCM8K_SPARE_SETTINGS))
 
 # Draw the routed layout with the spare clusters marked
 ccm8k-spare-picture: scripts/draw_layout.py ccm8k-spare-final
