@@ -8,7 +8,8 @@ CHECKS_SIM := poppy sim --timescale 1ns/1ps --threads $(CHECKS_THREADS) --build-
   --seed $(CHECKS_SEED)
 CHECKS_LIST ?= rtl/ccm.f
 CHECKS_RTL = $(shell cat $(CHECKS_LIST))
-CHECKS_MODELS := tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.sv tests/models/AO22x1_ASAP7_75t_L.sv tests/models/INVx1_ASAP7_75t_L.sv
+CHECKS_MODELS := tests/models/fakeram_256x128.v tests/models/ICGx1_ASAP7_75t_L.sv tests/models/AO22x1_ASAP7_75t_L.sv tests/models/INVx1_ASAP7_75t_L.sv \
+  tests/models/TIEHIx1_ASAP7_75t_L.sv tests/models/TIELOx1_ASAP7_75t_L.sv
 STDCELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 STDCELL_MODELS := $(addprefix $(STDCELL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
   asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
