@@ -36,6 +36,7 @@ include tools/k8_datapath.mk
 include tools/k8_ports.mk
 include tools/revision.mk
 include tools/metal_trial.mk
+include tools/spare_ports.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -66,7 +67,8 @@ CI_LANES := \
   "synth layout equivalence early ccm-lp-ci ccm-lp-early settle-mark macro-counts" \
   "ccm5-lp-ci ccm5-lp-early ccm8k-ci ccm8k-early ccm8k-rtl-checks" \
   "k8-datapath k8-ports" \
-  "ccm8k-spare-ci ccm8k-spare-early ccm8k-spare-revision-synth ccm8k-spare-revision-read"
+  "ccm8k-spare-ci ccm8k-spare-early ccm8k-spare-revision-synth ccm8k-spare-revision-read ccm8k-spare-port-structure \
+   ccm8k-spare-ports"
 
 ci:
 	bash scripts/ci_steps.sh --first ci-prepare $(CI_LANES)
@@ -75,13 +77,14 @@ ci:
 # speed grade ccm8k and its release 1.3, each with the project's own scripts
 # Four lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
 # database, ccm5 and then ccm5-lp, ccm-lp and then ccm8k, and release 1.3 of ccm8k with its spare, revision and
-# read path checks and the metal trial. A lane goes on after a failed level, and the run fails if any does.
+# read path checks, the metal trial, the spare flop table, the chip timing trial and its port checks. A lane goes
+# on after a failed level, and the run fails if any does.
 SIGNOFF_LANES := base five nine spare
 signoff_lane_base := signoff-ccm eco-signoff
 signoff_lane_five := ccm5-signoff ccm5-lp-signoff
 signoff_lane_nine := ccm-lp-signoff ccm8k-signoff ccm8k-read-path
 signoff_lane_spare := ccm8k-spare-signoff ccm8k-spare-read-path ccm8k-spare-spares ccm8k-spare-revision-final \
-  ccm8k-spare-metal-trial
+  ccm8k-spare-metal-trial ccm8k-spare-spare-flops ccm8k-spare-chip-timing ccm8k-spare-port-structure ccm8k-spare-ports
 
 signoff:
 	@mkdir -p $(BUILD)

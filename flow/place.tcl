@@ -96,6 +96,21 @@ estimate_parasitics -placement
 
 # Buffer the ports and repair slew, capacitance and fanout, with a margin for the later moves
 buffer_ports -inputs -outputs
+if {$keep_port_buffers} {
+  # Keep each input's own buffer
+  # Kept output buffers held the AXI4-Lite outputs 30 ps later, and the repairs never removed one.
+  set port_buffers {}
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_pins -of_objects [get_nets -of_objects $port]] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match {*BUF*} [get_property [get_lib_cells -of_objects $cell] name]]} {
+        lappend port_buffers $cell
+      }
+    }
+  }
+  set_dont_touch $port_buffers
+  puts "port buffers kept: [llength $port_buffers]"
+}
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
 # Legalize, then repair setup against ideal clocks

@@ -137,6 +137,10 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set place_density 0.62
 set repair_margin 20
 set fanout_limit 32
+# A level may keep the input buffers out of later repairs (CCM_KEEP_PORT_BUFFERS=1): release 1.3 of ccm8k, whose
+# repair after the tree removed the buffer of s_axil_bready once it fed both the control register and the handshake
+# register, which left the port straight on logic.
+set keep_port_buffers [setting_from_env CCM_KEEP_PORT_BUFFERS 0]
 
 # Spare clusters
 # A level with CCM_SPARES=1 adds them after the first global placement, and the stitch then opens their stage.

@@ -47,6 +47,7 @@ STAGES = [
     (r"^(core_reset|control_reset|control_delay_n|control_settled|u_clock_div|u_core_reset_sync|u_ctl_reset_sync)\b",
      None, "clock", "clock and resets"),
     (r"^spare_\d+_flop_\d+\b", None, "spare", "spare flops (release 1.3)"),
+    (r"^s_axil_(awready|wready|bvalid|arready|rvalid)$", None, "handshake", "AXI4-Lite handshake registers (release 1.3)"),
 ]
 STAGE_PATTERNS = [(re.compile(pattern), edge, stage, unit) for pattern, edge, stage, unit in STAGES]
 
