@@ -115,17 +115,17 @@ ccm8k-spare,bench_latency_cycles,17
 ccm8k-spare,bench_rate_pct,100
 ccm8k-spare,bench_stream_begin_ns,4305.2
 ccm8k-spare,bench_stream_end_ns,7712.2
-ccm8k-spare,cell_area_um2,8424.38
+ccm8k-spare,cell_area_um2,8426.47
 ccm8k-spare,core_area_um2,34113
 ccm8k-spare,die_area_um2,35753
-ccm8k-spare,excepted_endpoints,18
-ccm8k-spare,exceptions,7
-ccm8k-spare,hold_slack_ns,0.010031
+ccm8k-spare,excepted_endpoints,38
+ccm8k-spare,exceptions,11
+ccm8k-spare,hold_slack_ns,0.009754
 ccm8k-spare,max_delays_ns,0.833
 ccm8k-spare,multicycles,3
 ccm8k-spare,period_ns,0.833
-ccm8k-spare,power_mw,41.3855
-ccm8k-spare,setup_slack_ns,0.042685
-ccm8k-spare,synth_cells,44139
-ccm8k-spare,timed_endpoints,43840
-ccm8k-spare,wire_length_um,350237
+ccm8k-spare,power_mw,41.2534
+ccm8k-spare,setup_slack_ns,0.043296
+ccm8k-spare,synth_cells,44190
+ccm8k-spare,timed_endpoints,43856
+ccm8k-spare,wire_length_um,357312
