@@ -37,6 +37,7 @@ include tools/k8_ports.mk
 include tools/revision.mk
 include tools/metal_trial.mk
 include tools/spare_ports.mk
+include tools/ccm8k_eco.mk
 
 # Check the reference model against hand-worked values
 model-test:
