@@ -50,8 +50,9 @@ Targets
        ``ccm5-lp`` (``make ccm5-lp-signoff``), and ``ccm-lp`` (``make
        ccm-lp-signoff``) and then the speed grade ``ccm8k`` (``make
        ccm8k-signoff``, ``make ccm8k-read-path``), and release 1.3 of
-       ``ccm8k`` with its own checks and the metal trial. From one clean
-       checkout it took 61 minutes (run ``signoff-8``).
+       ``ccm8k`` with its own checks, the metal trial, the chip timing trial
+       and the port checks. From one clean checkout it took 57 minutes (run
+       ``signoff-11``).
    * - ``make views``, ``make gds``
      - The hand-off views (LEF, Liberty at SS and FF, SPEF, netlist, SDC of
        both modes) and the GDS, in ``build/layout/``.
@@ -171,6 +172,16 @@ Targets
        moved and one bit through a spare inverter, its GDS, its wiring against
        the release's, its ``--only`` sign-off and the ``STATUS`` read of both
        netlists.
+   * - ``make ccm8k-spare-ports``, ``make ccm8k-spare-port-structure``
+     - Release 1.3's ports against ``ccm8k``'s in every cycle, side by side
+       over random traffic and the testbench's cases, with the handshake
+       register assertion and three failing copies, and the check that every
+       pixel and AXI4-Lite output of its synthesis comes from a register,
+       failing on a synthesis without the handshake patch.
+   * - ``make ccm8k-spare-spare-flops``, ``make ccm8k-spare-chip-timing``
+     - Release 1.3's spare flop connections beside the undecided points of
+       its last sign-off, with a failing copy, and the chip timing trial of its
+       committed models.
    * - ``make chip-timing``
      - Times a block's models in a test top with AXI4-Lite registers on
        ``ctl_clk_out``, with and without the two-cycle exception

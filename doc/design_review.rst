@@ -719,3 +719,76 @@ takes up.
        the feed's place along its source net.
      - the tree stage's bank lines of ``ccm8k-spare``: 18.1 to 30.7 ps on all
        eight banks (run record "Release 1.3 of ccm8k")
+
+Release 1.3 of ccm8k, closed
+----------------------------
+
+The sign-off of release 1.3 in ``signoff-8`` left two findings, F5 and F6. The
+plan for closing them and for release 1.4 was then reviewed against the
+release as built. Its rows U2 and U4 concern release 1.3, and U1 and U3
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F5
+     - medium
+     - The chip timing trial with the release 1.3 models missed AXI4-Lite
+       output setup at SS by 8.5 ps (``ccm8k``: +4.0 ps), and three settings
+       of the forwarded clock moved both ends of the outputs' spread
+       together.
+     - Every AXI4-Lite output comes from a register with only buffers
+       between it and its pin; the five handshakes are ``clk`` registers
+       loaded at ``control_edge`` (``spare/handshake.patch``), and the
+       layout keeps the input buffers out of the later repairs.
+     - the chip timing trial on run ``ccm8k-spare-8``'s models (+13.2 ps
+       out and +64.9 ps in at SS, met at FF, failing without the
+       exception; ``make ccm8k-spare-chip-timing`` in ``signoff-11``); run
+       record "Release 1.3 of ccm8k", section "Chip timing trial"
+   * - F6
+     - low
+     - Sign-off's ``equiv`` left five of the ``ctl_clk`` spare flops
+       undecided and proved the others, all built alike, and the pending
+       row's reason held for every spare, so it did not explain the five.
+     - The connections of every spare flop are tabulated beside the check's
+       points and checked; none sets the undecided apart, and another draw
+       of the check decides other spares. The row stays a fault of the
+       check with that comparison, and the equivalence checker's proof
+       stands in.
+     - ``make ccm8k-spare-spare-flops`` (passes on run 8, fails on a copy
+       with a spare on another cluster's tie cell); ``equiv`` at seeds 0 and
+       1 (14 and 18 undecided); ``make ccm8k-spare-equivalence``
+   * - U2
+     - medium
+     - The kit's only flop with an asynchronous clear has no scan input, and
+       as single-cycle ``clk`` paths the AXI4-Lite inputs would miss the
+       handshake registers by about 360 ps.
+     - The five registers are ``clk`` scan flops that load only at
+       ``control_edge`` and that the settle mark clears; the paths into and
+       out of them are setup-2 and hold-1 multicycles in
+       ``constraints/ccm_handshake.sdc``, which release 1.3 reads in place of
+       the settle mark's file.
+     - sign-off ``slack``, ``exceptions`` and ``constrained`` of
+       ``ccm8k-spare`` in ``signoff-11``; ``make ccm8k-spare-ports`` (the
+       register assertion, failing on a copy that loads off the control
+       edge; ports equal to ``ccm8k``'s in every cycle over random traffic,
+       1,446 reset sequences and the 16 locked and own cases, failing on a
+       copy with ``s_axil_bvalid`` a cycle late);
+       ``make ccm8k-spare-port-structure``; the reset runs on the RTL and
+       the final netlist
+   * - U4
+     - low
+     - The plan gave the other AXI4-Lite outputs from 313.9 ps, a figure of
+       the 1.1 trial, and did not show that registering the handshakes
+       closes the 8.5 ps.
+     - Figures corrected in the plan; the trial records the outputs'
+       clock-to-pin spread at SS and FF before and after.
+     - run record "Release 1.3 of ccm8k", section "Chip timing trial"
+       (spread 139 ps before and 113 ps after at SS; +13.2 ps against the
+       plan's estimate of about +40 ps, with the reason)

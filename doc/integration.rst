@@ -869,7 +869,15 @@ supply pins: the abstract equals that of ``ccm8k`` in outline, pins and
 obstructions on M1 to M8, and the hand-off cell is again ``ccm8k``, so the
 release takes the grade's slot. ``make ccm8k-spare-handoff`` builds the set, and
 the LEF and Liberty models are committed under ``views/ccm8k_1_3/``. The
-figures below come from run ``ccm8k-spare-5`` and sign-off run ``signoff-8``.
+figures below come from run ``ccm8k-spare-8`` and sign-off run ``signoff-11``.
+
+The five AXI4-Lite handshakes (``s_axil_awready``, ``s_axil_wready``,
+``s_axil_bvalid``, ``s_axil_arready``, ``s_axil_rvalid``) come from ``clk``
+registers that change only at the ``clk`` edges that are also ``ctl_clk``
+edges, or while ``ctl_clk`` stands still after the joint power-up reset, as
+every other AXI4-Lite output comes from a register. Their values are those of
+``ccm8k`` in every cycle. Time them as you time the other AXI4-Lite outputs,
+against ``ctl_clk_out`` with the two-cycle exception.
 
 Revision
 ~~~~~~~~
@@ -894,44 +902,58 @@ Balance your tree to the new insertion:
      - Release 1.3
      - ``ccm8k``
    * - Mean ``clk`` insertion at SS and FF
-     - 284.7 ps, 160.9 ps
+     - 278.4 ps, 160.2 ps
      - 297.3 ps, 167.8 ps
    * - Mean ``ctl_clk`` insertion at SS and FF
-     - 280.4 ps, 158.4 ps
+     - 274.9 ps, 155.8 ps
      - 295.9 ps, 168.1 ps
    * - ``s_axis_*`` inputs, setup and hold at SS
-     - -22.9 ps, 180.8 ps
+     - -30.1 ps, 171.4 ps
      - -10.0 ps, 156.6 ps
    * - ``s_axil_*`` inputs, setup and hold at SS
-     - -21.8 ps, 157.1 ps
+     - -21.2 ps, 172.2 ps
      - -28.9 ps, 172.4 ps
    * - ``m_axis_*`` outputs, shortest and longest at SS
-     - 352.2 ps, 427.2 ps
+     - 342.3 ps, 428.1 ps
      - 354.3 ps, 451.3 ps
    * - ``s_axil_*`` outputs, shortest and longest at SS
-     - 391.9 ps, 489.6 ps
+     - 384.6 ps, 454.3 ps
      - 376.9 ps, 464.8 ps
    * - ``ctl_clk_out``, shortest and longest at SS
-     - 312.8 ps, 349.5 ps
+     - 302.7 ps, 334.3 ps
      - 304.4 ps, 334.2 ps
 
-The chip timing trial with the release 1.3 models at 1.2 GHz and the two-cycle
-exception meets AXI4-Lite input setup with +57.5 ps at SS and both directions at
-FF (+248.9 and +237.5 ps), and hold everywhere, but misses output setup at SS by
-8.5 ps (``ccm8k``: +4.0 ps). The handshake outputs that the settle mark gates
-leave up to 489.6 ps after ``clk``, while the forwarded clock leaves from 312.8
-ps, and the trial's fabric adds four hold buffers on each output. Before you
-tape out with release 1.3, give the fabric's AXI4-Lite output registers about
-10 ps of useful skew or use fewer hold buffers there, and time the chip with
-these models. Without the exception the trial fails as before.
+The chip timing trial with the release 1.3 models at 1.2 GHz, with master
+registers on ``ctl_clk_out``, four hold buffers on each output, the whole 1.1
+ns on each wire and the two-cycle exception, meets every AXI4-Lite input and
+output at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Into the block, setup and hold
+     - Out of the block, setup and hold
+   * - SS
+     - +64.9 ps, +186.1 ps
+     - +13.2 ps, +183.1 ps
+   * - FF
+     - +248.5 ps, +100.4 ps
+     - +247.6 ps, +87.8 ps
+
+Without the exception it fails, by -768.1 ps into the block and -819.8 ps out
+of it at SS. Output setup at SS has the least margin (``ccm8k``: +4.0 ps), so
+time the chip with these models. The handshakes leave up to 448.3 ps after
+``clk`` at SS and the other outputs up to 426.6 ps, because the handshakes'
+own output hold takes one more hold buffer inside the block.
 
 .. include:: port_timing_ccm8k_spare.rst
 
 Scan chains
 ~~~~~~~~~~~
 
-The spare flops are in the chains of their clock, so a full load takes 710
-cycles:
+The spare flops are in the chains of their clock, and the five handshake
+registers are in the ``clk`` chains, so a full load takes 710 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -942,16 +964,19 @@ cycles:
      - Data at ``scan_out``
    * - 0
      - ``ctl_clk``
-     - 285
-     - inverted
-   * - 1 to 7, 9 to 14
+     - 286
+     - not inverted
+   * - 1, 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``clk``
      - 709
      - inverted
-   * - 8, 15
+   * - 3, 6, 9, 12, 15
      - ``clk``
      - 710
      - not inverted
+
+The chain order of run ``ccm8k-spare-8`` is ``build/ccm8k-spare/layout/scan_chains.txt``
+in the hand-off set.
 
 Spare clusters
 ~~~~~~~~~~~~~~

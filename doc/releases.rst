@@ -343,7 +343,9 @@ Release 1.3 of ccm8k
 Release 1.3 of ``ccm8k`` is the grade laid out again with 124 spare clusters
 and four pairs of revision cells, so that a fault found after tape-out can be
 mended in the metal and via layers alone. Its function is that of ``ccm8k``
-but for ``STATUS.REVISION``, which reads 3, and it keeps the grade's outline,
+but for ``STATUS.REVISION``, which reads 3, and its five AXI4-Lite handshakes
+come from registers, with the values of ``ccm8k``'s in every cycle. It keeps
+the grade's outline,
 pins, bands, supply pins, abstract and cell name ``ccm8k``. Its sources are the
 grade's copy with the patches in ``spare/``, ``make ccm8k-spare-handoff``
 builds its set, and its models are committed under ``views/ccm8k_1_3/``. The
@@ -355,10 +357,10 @@ spares.
    :width: 380
    :alt: Routed release 1.3 of ccm8k: the spare clusters marked in blue on a lattice over the standard cells and down each channel between the SRAM macros
 
-   Release 1.3 of ``ccm8k`` as routed in run ``ccm8k-spare-5``, with its spare
+   Release 1.3 of ``ccm8k`` as routed in run ``ccm8k-spare-8``, with its spare
    clusters marked.
 
-Against ``ccm8k``, from the sign-off runs ``signoff-8`` and ``signoff-7`` and,
+Against ``ccm8k``, from the sign-off runs ``signoff-11`` and ``signoff-7`` and,
 where a row says so, the flow's clock report of each final layout:
 
 .. list-table::
@@ -368,49 +370,52 @@ where a row says so, the flow's clock report of each final layout:
      - Release 1.3
      - ``ccm8k``
    * - Setup at SS, hold at FF and SS
-     - +42.7, +10.0, +29.4 ps
+     - +43.3, +9.8, +32.5 ps
      - +42.4, +10.2, +30.5 ps
    * - Cells after synthesis
-     - 44,143 (the eight revision cells among them)
+     - 44,190 (the eight revision cells and five handshake registers among them)
      - 44,139
-   * - Cells and standard-cell area in the final layout
-     - 53,755, 8,424 um2
+   * - Standard cells and their area in the final layout
+     - 53,548, 8,427 um2
      - 52,100, 8,223 um2
    * - Spare clusters, cells, area
      - 124, 1,488, 215.1 um2
      - none
    * - Clock tree (clock report): ``clk`` buffers, mean insertion at SS and FF, skew at SS
-     - 698, 284.7 and 160.9 ps, 30.8 ps
+     - 704, 278.4 and 160.2 ps, 30.4 ps
      - 714, 297.3 and 167.8 ps, 42.2 ps
    * - Hold buffers in the final layout
-     - 5,822
+     - 5,514
      - 5,670
    * - Power on the workload at TT, goal at most 45.5 mW
-     - 41.4 mW
+     - 41.3 mW
      - 40.6 mW
    * - Energy per pixel over the whole workload run
-     - 78.3 pJ (320.6 nJ over 7.75 us)
+     - 78.0 pJ (319.6 nJ)
      - 76.9 pJ
    * - Static IR drop, VDD and VSS
-     - 0.70%, 0.67%
+     - 0.80%, 0.67%
      - 0.49%, 0.72%
    * - Wire length
-     - 350,237 um
+     - 357,310 um
      - 339,369 um
    * - Scan chains, flops
-     - 16 of 285 to 710
+     - 16 of 286 to 710
      - 16 of 259 to 695
+   * - Chip timing trial, AXI4-Lite output setup at SS with the exception
+     - +13.2 ps
+     - +4.0 ps
 
-In run ``signoff-8`` the release gave ``SIGNOFF OPEN``: every check passed but
-the equivalence of the final netlist with its synthesis, which leaves five
-``ctl_clk`` spare flops undecided and stands on the pending list with
-the equivalence checker's proof against the RTL in its place. The spare, revision cell, read
-path, macro count and register fanout checks passed; the scan shift run passed
-once the chain tracer followed a clock inverter that repair had put on a data
-net. The metal trial passed frozen, routing, DRC, LVS and slack and read
-``REVISION`` 4 from its netlist. The chip timing trial with the release 1.3
-models misses AXI4-Lite output setup at SS by 8.5 ps, which also stands on the
-pending list.
+In run ``signoff-11`` the release gave ``SIGNOFF OPEN``: every check passed but
+the equivalence of the final netlist with its synthesis, which leaves 14 of
+the 19 compared ``ctl_clk`` spare flops undecided. The connections of every
+spare flop were tabulated beside the check's points and none sets the
+undecided apart, while another draw of the check decides other spares, so the
+item stands on the pending list as a fault of the check, with the equivalence
+checker's proof against the RTL in its place. The spare, revision cell, read
+path, macro count, register fanout, scan shift, port structure and port
+comparison checks pass, and so does the metal trial. The chip timing trial
+with the release 1.3 models meets setup and hold at SS and FF.
 
 Open points
 -----------

@@ -75,3 +75,15 @@ signoff-8,2026-12-23 02:30,make signoff SIGNOFF_ARGS=--record (one clean clone o
 metal-trial-1,2026-12-23 03:18,make ccm8k-spare-metal-trial (within signoff-8),ccm8k release 1.3 metal-only trial,9,routed trial and --only sign-off (frozen routing DRC LVS slack passed; 5 nets rerouted; REVISION 4 read),44139,8424,42.7,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst
 release-7,2026-12-23 03:20,signoff run signoff/ccm8k_spare.toml --release -j 4 (same clone as signoff-8),ccm8k release 1.3,9,release sign-off (SIGNOFF FAIL: equiv with 5 ctl_clk spare flops undecided; 29 passed),44139,8424,42.7,0.0,10.0,0,0 outside stock classes,ccm8k_spare.rst
 ci-8,2026-12-23 03:42,bash .ci/run (clean clone of 45cdf19; empty HOME),seven levels,9 and 5,29 CI steps in five lanes (29 passed; 10 min 17 s),,,,,,,,ccm8k_spare.rst
+ccm8k-spare-6,2026-12-23,make ccm8k-spare-final (AXI4-Lite handshakes from clk registers; on an earlier machine),ccm8k release 1.3 with the handshake patch,9,final timing and views (chip timing trial AXI4-Lite output +22.0 ps at SS; sign-off electrical failed: s_axil_bready without its input buffer),44195,,40.6,0.0,10.1,0,0,ccm8k_spare.rst
+ccm8k-spare-7,2026-12-23 05:44,make ccm8k-spare-final (every port buffer kept out of the later repairs),ccm8k release 1.3 with the handshake patch,9,final timing and views (chip timing trial AXI4-Lite output -6.3 ps at SS),44190,,32.0,0.0,10.1,0,0,ccm8k_spare.rst
+ccm8k-spare-8,2026-12-23 06:00,make ccm8k-spare-final (the input buffers kept out of the later repairs; kept),ccm8k release 1.3 with the handshake patch,9,final timing and views (chip timing trial AXI4-Lite output +13.2 ps at SS and met at FF),44190,,43.3,0.0,9.8,0,0,ccm8k_spare.rst
+ccm8k-spare-signoff-2,2026-12-23 06:08,make ccm8k-spare-signoff (work tree; run ccm8k-spare-8),ccm8k release 1.3 with the handshake patch,9,full sign-off (equiv open on 14 undecided ctl_clk spare flops; rebuilt and record failed until the views and figures are committed; own scripts passed),44190,8427,43.3,0.0,9.8,0,0 outside stock classes,ccm8k_spare.rst
+ccm8k-spare-equiv-seed-1,2026-12-23 06:24,signoff run signoff/ccm8k_spare.toml --only equiv --seed 1 (run ccm8k-spare-8),ccm8k release 1.3 with the handshake patch,9,equivalence at another draw (18 ctl_clk spare flops undecided; only spare_117_flop_0 proved),44190,,,,,,,ccm8k_spare.rst
+signoff-9,2026-12-23 06:45,make signoff SIGNOFF_ARGS=--record (one clean clone of 6ebe165 outside the work folder; empty HOME; no update during the run),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,GDS and full sign-off of seven levels (six SIGNOFF PASS; ccm8k-spare SIGNOFF OPEN on its pending equivalence item; every own script passed; the lock check had nothing to compare there; 88 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8,0,0 outside stock classes,ccm8k_spare.rst
+ccm8k-eco-rtl-1,2026-12-23 05:53,make ccm8k-eco-rtl-bench ccm8k-eco-clipped-bench ccm8k-eco-mutants ccm8k-eco-model,ccm8k release 1.4 (STATUS.CLIPPED),9,RTL benches (13 runs in each simulator; CLIPPED bench 47 of 47; 7 of 7 mutants caught; model tests 40 passed; all failing on release 1.3),,,,,,,,ccm8k_eco.rst
+ccm8k-eco-1,2026-12-23 06:27,make ccm8k-eco-final (metal-only change on run ccm8k-spare-8),ccm8k release 1.4 (STATUS.CLIPPED),9,routed change and final timing (26 spares in 9 clusters; no cell added moved or resized; 0 route and design rule violations),44214,,42.9,0.0,9.8,0,0,ccm8k_eco.rst
+ccm8k-eco-signoff-1,2026-12-23 06:44,signoff run signoff/ccm8k_eco.toml (work tree; run ccm8k-eco-1),ccm8k release 1.4 (STATUS.CLIPPED),9,full sign-off (FAIL: frozen with the layer list misread; equiv 12 unused ctl_clk spare flops undecided; record),44214,,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
+ccm8k-eco-signoff-2,2026-12-23 07:34,signoff run signoff/ccm8k_eco.toml (work tree; run ccm8k-eco-1),ccm8k release 1.4 (STATUS.CLIPPED),9,full sign-off (FAIL: equiv 12 unused ctl_clk spare flops undecided; record; frozen and 28 more passed; 64 nets rerouted),44214,,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
+signoff-10,2026-12-23 08:25,make signoff SIGNOFF_ARGS=--record (one clean clone of 82b92d0; empty HOME),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,stopped after 36 min: the kernel killed the ccm8k-spare sign-off for memory while a release 1.4 sign-off ran beside it; ccm ccm5 and ccm-lp had given SIGNOFF PASS with the lock compared; not used,,,,,,,,ccm8k_spare.rst
+signoff-11,2026-12-23 09:02,make signoff SIGNOFF_ARGS=--record (one clean clone of c4dabc5; empty HOME; no update during the run),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,GDS and full sign-off of seven levels (six SIGNOFF PASS; ccm8k-spare SIGNOFF OPEN on its pending equivalence item alone; every own script passed including scan shift chip timing trial port structure and port bench; figures unchanged; 57 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8,0,0 outside stock classes,ccm8k_spare.rst
