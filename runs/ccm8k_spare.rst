@@ -700,6 +700,11 @@ nothing to compare, and run ``signoff-10`` was stopped after the kernel
 killed release 1.3's sign-off for memory while another sign-off ran beside
 it.
 
+``signoff run signoff/ccm8k_spare.toml --release`` in the same clone (run
+``release-8``, 12 min 17 s): ``SIGNOFF FAIL ccm8k-spare (not signed off): 29
+passed; failed: equiv``. At the release bars the pending equivalence item
+fails; every other check passed, the record among them.
+
 Continuous integration
 ----------------------
 

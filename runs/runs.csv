@@ -87,3 +87,4 @@ ccm8k-eco-signoff-1,2026-12-23 06:44,signoff run signoff/ccm8k_eco.toml (work tr
 ccm8k-eco-signoff-2,2026-12-23 07:34,signoff run signoff/ccm8k_eco.toml (work tree; run ccm8k-eco-1),ccm8k release 1.4 (STATUS.CLIPPED),9,full sign-off (FAIL: equiv 12 unused ctl_clk spare flops undecided; record; frozen and 28 more passed; 64 nets rerouted),44214,,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
 signoff-10,2026-12-23 08:25,make signoff SIGNOFF_ARGS=--record (one clean clone of 82b92d0; empty HOME),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,stopped after 36 min: the kernel killed the ccm8k-spare sign-off for memory while a release 1.4 sign-off ran beside it; ccm ccm5 and ccm-lp had given SIGNOFF PASS with the lock compared; not used,,,,,,,,ccm8k_spare.rst
 signoff-11,2026-12-23 09:02,make signoff SIGNOFF_ARGS=--record (one clean clone of c4dabc5; empty HOME; no update during the run),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,GDS and full sign-off of seven levels (six SIGNOFF PASS; ccm8k-spare SIGNOFF OPEN on its pending equivalence item alone; every own script passed including scan shift chip timing trial port structure and port bench; figures unchanged; 57 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8,0,0 outside stock classes,ccm8k_spare.rst
+release-8,2026-12-23 10:01,signoff run signoff/ccm8k_spare.toml --release (in the clone of signoff-11),ccm8k release 1.3 with the handshake registers,9,release bars (SIGNOFF FAIL on the pending equivalence item alone; 29 passed with the record; 12 min),44190,8426,43.3,0.0,9.8,0,0 outside stock classes,ccm8k_spare.rst
