@@ -7,15 +7,34 @@ set -u
 
 log_dir=${BUILD:-build}/ci
 mkdir -p "$log_dir"
-rm -f "$log_dir"/*.result
+rm -f "$log_dir"/*.result "$log_dir"/reruns.txt
 
-# Run the steps of one lane in order, each with its own log, and keep each result in a file
+# Run one step, with its own log
+# The sign-off command writes each mutant's bench script and starts it at once, and now and then the start fails
+# with "Text file busy" while another of its threads still holds the script open. That is a fault of the command,
+# not of the design, so such a step is run once more in full, and the first log is kept beside the second.
+run_step() {
+  local step=$1
+  if make --no-print-directory "$step" > "$log_dir/$step.log" 2>&1; then
+    return 0
+  fi
+  if ! grep -q "Text file busy" "$log_dir/$step.log"; then
+    return 1
+  fi
+  mv "$log_dir/$step.log" "$log_dir/$step.first.log"
+  echo "ci: $step could not start a program that the sign-off command had just written (Text file busy);" \
+    "running it once more (first log $log_dir/$step.first.log)"
+  echo "$step" >> "$log_dir/reruns.txt"
+  make --no-print-directory "$step" > "$log_dir/$step.log" 2>&1
+}
+
+# Run the steps of one lane in order, and keep each result in a file
 run_lane() {
   local step start seconds
   for step in $1; do
     echo "ci: $step ..."
     start=$(date +%s)
-    if make --no-print-directory "$step" > "$log_dir/$step.log" 2>&1; then
+    if run_step "$step"; then
       seconds=$(( $(date +%s) - start ))
       echo "passed $seconds" > "$log_dir/$step.result"
       echo "ci: $step passed in $seconds s"
@@ -67,6 +86,9 @@ for lane in "${lanes[@]}"; do
   done
 done
 
+if [ -f "$log_dir/reruns.txt" ]; then
+  echo "ci: steps run twice after the sign-off command failed to start a program: $(tr '\n' ' ' < "$log_dir/reruns.txt")"
+fi
 if [ "$failed" -gt 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi
