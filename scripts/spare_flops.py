@@ -9,6 +9,7 @@ from collections import defaultdict
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 SPARE_FLOP = re.compile(r"^spare_(\d+)_flop_(\d+)$")
+DRIVER_PINS = ("Y", "QN", "H", "L", "GCLK")
 
 
 def read_netlist(path):
@@ -65,20 +66,50 @@ def source_of(cells, drivers, net):
     return f"port {net}"
 
 
+def scan_only_endpoints(cells, loads, drivers, net, outputs):
+    """Follow a net forward through buffers, and list every endpoint that is no scan output or scan input of a flop
+    whose scan enable comes from scan_en."""
+    others = []
+    seen = set()
+    nets = [net]
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in outputs and not net.startswith("scan_out"):
+            others.append(f"port {net}")
+        for cell, pin in loads.get(net, []):
+            master, connections = cells[cell]
+            if pin in DRIVER_PINS:
+                continue
+            if master.startswith(("BUF", "HB")) and pin == "A":
+                nets.append(connections.get("Y", ""))
+            elif not (master.startswith("SDF") and pin == "SI"):
+                others.append(f"{cell}/{pin} ({master})")
+            elif source_of(cells, drivers, connections.get("SE", "")) != "port scan_en":
+                others.append(f"{cell}/SI, whose SE is not from scan_en")
+    return others
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--points", required=True, help="the equivalence check's list of points not proved")
+    parser.add_argument("--used", action="append", default=[],
+                        help="a spare flop that a change has put to use, which must be proved, not undecided")
     args = parser.parse_args()
 
     print(f"spare flops: reading {args.netlist}")
     cells, loads = read_netlist(args.netlist)
+    with open(args.netlist) as stream:
+        outputs = set(re.findall(r"^\s*output\s+(?:\[\d+:\d+\]\s*)?(\w+)", stream.read(), re.M))
     place = read_chains(args.chains)
     undecided = read_undecided(args.points)
     drivers = {}
     for name, (master, connections) in cells.items():
-        for pin in ("Y", "QN", "H", "L", "GCLK"):
+        for pin in DRIVER_PINS:
             if pin in connections:
                 drivers[connections[pin]] = (name, master)
 
@@ -118,7 +149,17 @@ def main():
               f"{row['chain']} | {row['position']} of {row['length']} | {row['verdict']} |")
 
     errors = 0
+    used = set(args.used)
+    missing = used - set(flops)
+    if missing:
+        print(f"spare flops: ERROR used spare flops not in the netlist: {sorted(missing)}")
+        errors += 1
     for row in rows:
+        if row["name"] in used:
+            if row["name"] in undecided:
+                print(f"spare flops: ERROR {row['name']} is in use and its next state is undecided")
+                errors += 1
+            continue
         if not row["tie"].startswith(f"spare_{SPARE_FLOP.match(row['name']).group(1)}_tie"):
             print(f"spare flops: ERROR {row['name']} D is not its own cluster's tie cell: {row['tie']}")
             errors += 1
@@ -132,6 +173,15 @@ def main():
         if row["clock_source"] != expected:
             print(f"spare flops: ERROR {row['name']} on a {row['chain_clock']} chain takes its clock from "
                   f"{row['clock_source']}, not from {expected}")
+            errors += 1
+    # An undecided flop must reach nothing but scan inputs and scan outputs, through buffers alone, so that with
+    # scan_en at 0 its state reaches no output and no other register's next state
+    for name in sorted(undecided):
+        master, connections = cells[name]
+        others = scan_only_endpoints(cells, loads, drivers, connections.get("QN", ""), outputs)
+        if others:
+            print(f"spare flops: ERROR {name} is undecided and its QN reaches {', '.join(others[:4])}"
+                  f"{' and more' if len(others) > 4 else ''}")
             errors += 1
     undecided_rows = [row for row in control if row["verdict"] == "undecided"]
     if any(row["chain_clock"] != "ctl_clk" for row in rows if row["name"] in undecided):
@@ -147,8 +197,12 @@ def main():
         return 1
     print(f"spare flops: clock sources {sorted({row['clock_source'] for row in rows})}, "
           f"scan enable sources {sorted({row['se_source'] for row in rows})}")
-    print(f"spare flops: PASS all {len(rows)} spare flops take their own cluster's tie cell, their chain's clock and "
-          "scan_en through buffers alone, and sit on a chain")
+    print(f"spare flops: PASS all {len(rows) - len(used)} unused spare flops take their own cluster's tie cell, "
+          "their chain's clock and scan_en through buffers alone, and sit on a chain")
+    print(f"spare flops: PASS the {len(undecided)} undecided spare flops reach only scan inputs and scan outputs, so "
+          "with scan_en at 0 none reaches an output or another register's next state")
+    if used:
+        print(f"spare flops: PASS the {len(used)} spare flops in use ({', '.join(sorted(used))}) are not undecided")
     return 0
 
 
