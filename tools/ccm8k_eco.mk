@@ -471,7 +471,7 @@ ccm8k-eco-checks: $(CCM8K_ECO_FINAL_DEF) $(CCM8K_ECO_NETLIST) $(CCM8K_ECO_LIST) 
 	$(MAKE) --no-print-directory ccm8k-eco-gates || status=1; \
 	exit $$status
 
-.PHONY: ccm8k-eco-signoff
+.PHONY: ccm8k-eco-signoff ccm8k-eco-spare-flops
 
 # Sign off the release on its build folder, then run the project's own scripts on it
 CCM8K_ECO_SIGNOFF_OUT ?= $(CCM8K_ECO_BUILD)/signoff-full
@@ -481,7 +481,28 @@ ccm8k-eco-signoff: ccm8k-eco-synth ccm8k-eco-views
 	  status=$$?; tail -n 60 $(CCM8K_ECO_BUILD)/signoff-full.log; \
 	  $(PYTHON) scripts/check_ir.py $(CCM8K_ECO_SIGNOFF_OUT); ir=$$?; \
 	  $(MAKE) --no-print-directory ccm8k-eco-checks; own=$$?; \
-	  [ $$status -eq 0 ] && [ $$ir -eq 0 ] && [ $$own -eq 0 ]
+	  $(MAKE) --no-print-directory ccm8k-eco-spare-flops; flops=$$?; \
+	  [ $$status -eq 0 ] && [ $$ir -eq 0 ] && [ $$own -eq 0 ] && [ $$flops -eq 0 ]
+
+# Hold the spare flops that sign-off's equivalence check leaves undecided to scan paths alone, and the two flops in
+# use to proved, then see the check fail on a points list that names a flop in use
+CCM8K_ECO_POINTS ?= $(CCM8K_ECO_SIGNOFF_OUT)/equiv/points.txt
+CCM8K_ECO_USED_FLOPS := spare_72_flop_0 spare_72_flop_1
+CCM8K_ECO_FLOPS := $(PYTHON) scripts/spare_flops.py --chains $(CCM8K_SPARE_LAYOUT)/scan_chains.txt \
+  --netlist $(CCM8K_ECO_NETLIST) $(addprefix --used ,$(CCM8K_ECO_USED_FLOPS))
+
+ccm8k-eco-spare-flops: scripts/spare_flops.py $(CCM8K_ECO_NETLIST) $(CCM8K_SPARE_LAYOUT)/scan_chains.txt
+	@test -f $(CCM8K_ECO_POINTS) || { echo "FAIL no points at $(CCM8K_ECO_POINTS): run the level's sign-off first"; exit 1; }
+	$(CCM8K_ECO_FLOPS) --points $(CCM8K_ECO_POINTS)
+	@{ cat $(CCM8K_ECO_POINTS); echo "undecided registers spare_72_flop_0"; } > $(CCM8K_ECO_BUILD)/spare_flops_broken.txt
+	@if $(CCM8K_ECO_FLOPS:--used spare_72_flop_0=) --points $(CCM8K_ECO_BUILD)/spare_flops_broken.txt \
+	  > $(CCM8K_ECO_BUILD)/spare_flops_broken.log 2>&1; then \
+	  echo "FAIL the spare flop check passed an undecided spare flop that drives the change's logic"; exit 1; \
+	fi; \
+	grep -q "ERROR spare_72_flop_0 is undecided and its QN reaches spare_72_" $(CCM8K_ECO_BUILD)/spare_flops_broken.log \
+	  || { echo "FAIL the spare flop check failed on the broken list for another reason"; \
+	       tail -n 5 $(CCM8K_ECO_BUILD)/spare_flops_broken.log; exit 1; }; \
+	echo "PASS the spare flop check fails on a list that names spare_72_flop_0, whose QN drives the change's logic"
 
 .PHONY: ccm8k-eco-equivalence
 
