@@ -26,6 +26,7 @@ CONGESTION_BANDS = (0.05, 0.55, 0.7)
 PINS = (0.88, 0.42, 0.05)
 OUTLINE = (0.2, 0.2, 0.2)
 MARKED = (0.05, 0.35, 0.85)
+MARKED_NETS = (0.85, 0.05, 0.6)
 LEGEND_TEXT = (0.15, 0.15, 0.15)
 OTHER_CELLS = (0.72, 0.72, 0.7)
 
@@ -117,7 +118,8 @@ def flip_side(side, orientation):
 
 def read_def(path, masters):
     """Outline, rows, cells, macros, pins, M7 blockages and signal wire segments, in microns."""
-    design = {"rows": [], "cells": [], "names": [], "macros": [], "pins": [], "bands": [], "segments": []}
+    design = {"rows": [], "cells": [], "names": [], "macros": [], "pins": [], "bands": [], "segments": [],
+              "net_segments": {}}
     units = None
     section = None
     statement = []
@@ -190,7 +192,9 @@ def take_statement(design, section, words, masters, units):
             x1, y1, x2, y2 = (float(words[i]) / units for i in (rect + 2, rect + 3, rect + 6, rect + 7))
             design["bands"].append((x1, y1, x2, y2))
     elif section == "NETS":
+        first = len(design["segments"])
         take_wires(design["segments"], words, units)
+        design["net_segments"][words[1].replace("\\", "")] = (first, len(design["segments"]))
 
 
 def take_wires(segments, words, units):
@@ -500,6 +504,8 @@ def main():
     parser.add_argument("--bands", type=int, default=8, help="M7 blockages that the DEF must hold")
     parser.add_argument("--mark", action="append", default=[],
                         help="cell name pattern (shell style) whose cells are drawn in a colour of their own")
+    parser.add_argument("--mark-nets", help="file whose lines 'wiring changed: NET ...' name nets whose wires are drawn "
+                                            "in a colour of their own")
     parser.add_argument("--placed", action="store_true", help="draw a placed DEF, which has no routed wires yet")
     parser.add_argument("--group", action="append", default=[],
                         help="NAME=PATTERN[,PATTERN...]: cells whose names match a pattern (shell style) are shaded in "
@@ -537,6 +543,19 @@ def main():
                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.mark)]
         if args.mark and not marked:
             raise DrawError(f"no cell matches {', '.join(args.mark)}")
+        marked_segments = []
+        if args.mark_nets:
+            with open(args.mark_nets) as stream:
+                nets = re.findall(r"^\s*wiring changed: (\S+)", stream.read(), re.M)
+            if not nets:
+                raise DrawError(f"{args.mark_nets} names no net with changed wiring")
+            unknown = [net for net in nets if net not in design["net_segments"]]
+            if unknown:
+                raise DrawError(f"nets not in the DEF: {', '.join(unknown[:5])}")
+            for net in nets:
+                first, last = design["net_segments"][net]
+                marked_segments.extend(design["segments"][first:last])
+            print(f"draw_layout: {len(nets)} nets marked, {len(marked_segments)} wire pieces")
     except (DrawError, OSError, ValueError, IndexError) as error:
         print(f"draw_layout: FAIL {error}")
         return 1
@@ -595,6 +614,11 @@ def main():
     if marked:
         canvas.paint(canvas.mask(marked, grow=1.0), MARKED)
         print(f"draw_layout: {len(marked)} cells marked")
+
+    # Marked nets, drawn thick so that a short wire shows at the picture's size
+    if marked_segments:
+        lines = wire_density(canvas, marked_segments, canvas.pixel) > 0
+        canvas.paint(blur(lines.astype(float), SCALE) > 0, MARKED_NETS)
 
     # Outline and pins, the pins drawn across the die edge so that they show
     canvas.frame(die, OUTLINE, 1)

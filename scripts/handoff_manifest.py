@@ -63,6 +63,13 @@ RELEASES = {
         ".v": "final netlist with scan chains, spare cells and revision cells, without tap and filler cells, with "
               "the top module named ccm8k",
     }),
+    "ccm8k-eco": ("ccm8k", "release 1.4 of ccm8k", {
+        ".gds": "layout of the block under the top cell ccm8k: release 1.3's cells in the same places, with the "
+                "spares that STATUS.CLIPPED uses and the revision cells wired anew in metal and vias",
+        ".lef": "abstract, equal to that of release 1.3 below its header line",
+        ".v": "final netlist with scan chains, spare cells and revision cells, without tap and filler cells, with "
+              "the top module named ccm8k",
+    }),
 }
 
 

@@ -20,7 +20,7 @@ gds = "$build/layout/ccm.gds"
 name = "fakeram_256x128"
 model = ["tests/models/fakeram_256x128.v"]
 
-# Committed abstract and timing models of the cell ccm8k, written by make ccm8k-eco-views
+# Committed abstract, timing models and constraints of the cell ccm8k, written by make ccm8k-eco-views
 [[rebuilt]]
 committed = "views/ccm8k_1_4/ccm8k.lef"
 built = "$build/layout/views/ccm8k.lef"
@@ -32,6 +32,10 @@ built = "$build/layout/views/ccm8k_ss.lib"
 [[rebuilt]]
 committed = "views/ccm8k_1_4/ccm8k_ff.lib"
 built = "$build/layout/views/ccm8k_ff.lib"
+
+[[rebuilt]]
+committed = "views/ccm8k_1_4/ccm8k_*.sdc"
+built = "$build/layout/views/ccm8k_*.sdc"
 
 # The forwarded control clock, from which the grade counts its AXI4-Lite budget, with the margins of ctl_clk
 [[timing.clock]]
