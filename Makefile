@@ -58,13 +58,15 @@ early: $(LAYOUT_DIR)/7_placed.odb
 # Build every patched copy and every synthesis that the CI steps share, side by side, before the lanes start
 .PHONY: ci-prepare
 ci-prepare:
-	$(MAKE) --no-print-directory -j 6 eco-source ccm5-source synth ccm-lp-synth ccm5-lp-synth ccm8k-synth ccm8k-spare-synth
+	$(MAKE) --no-print-directory -j 6 eco-source ccm5-source synth ccm-lp-synth ccm5-lp-synth ccm8k-synth ccm8k-spare-synth \
+	  ccm8k-eco-synth
 
 # Run every CI step in five lanes side by side, after the shared copies and syntheses, and count the results
 # Each lane owns what it builds: the 1.0 layout in the second, the grade's own benches in the fourth. The lanes are
 # balanced on the steps' times in a serial run, and each signoff run takes four jobs.
 CI_LANES := \
-  "model-test unit signoff-ci eco-ci ccm5-ci nodes-y-case reuse-cases abstract-route abstract-route-closed" \
+  "model-test unit signoff-ci eco-ci ccm5-ci nodes-y-case reuse-cases abstract-route abstract-route-closed \
+   ccm8k-eco-ci ccm8k-eco-early" \
   "synth layout equivalence early ccm-lp-ci ccm-lp-early settle-mark macro-counts" \
   "ccm5-lp-ci ccm5-lp-early ccm8k-ci ccm8k-early ccm8k-rtl-checks" \
   "k8-datapath k8-ports" \
@@ -75,17 +77,18 @@ ci:
 	bash scripts/ci_steps.sh --first ci-prepare $(CI_LANES)
 
 # Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5, release 1.2 of both blocks, the
-# speed grade ccm8k and its release 1.3, each with the project's own scripts
+# speed grade ccm8k, its release 1.3 and the release 1.4 ECO built on that, each with the project's own scripts
 # Four lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
 # database, ccm5 and then ccm5-lp, ccm-lp and then ccm8k, and release 1.3 of ccm8k with its spare, revision and
-# read path checks, the metal trial, the spare flop table, the chip timing trial and its port checks. A lane goes
-# on after a failed level, and the run fails if any does.
+# read path checks, the metal trial, the spare flop table, the chip timing trial and its port checks, followed by
+# release 1.4 on the 1.3 database. A lane goes on after a failed level, and the run fails if any does.
 SIGNOFF_LANES := base five nine spare
 signoff_lane_base := signoff-ccm eco-signoff
 signoff_lane_five := ccm5-signoff ccm5-lp-signoff
 signoff_lane_nine := ccm-lp-signoff ccm8k-signoff ccm8k-read-path
 signoff_lane_spare := ccm8k-spare-signoff ccm8k-spare-read-path ccm8k-spare-spares ccm8k-spare-revision-final \
-  ccm8k-spare-metal-trial ccm8k-spare-spare-flops ccm8k-spare-chip-timing ccm8k-spare-port-structure ccm8k-spare-ports
+  ccm8k-spare-metal-trial ccm8k-spare-spare-flops ccm8k-spare-chip-timing ccm8k-spare-port-structure ccm8k-spare-ports \
+  ccm8k-eco-signoff
 
 signoff:
 	@mkdir -p $(BUILD)
