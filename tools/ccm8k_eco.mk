@@ -221,6 +221,17 @@ ccm8k-eco-synth: ccm8k-eco-source
 	@mkdir -p $(CCM8K_ECO_BUILD)/logs
 	/usr/bin/time -f "synthesis %e s" -a -o $(CCM8K_ECO_BUILD)/logs/times.txt $(CCM8K_ECO_MAKE) synth
 
+.PHONY: ccm8k-eco-ci ccm8k-eco-early
+
+# Judge the lock, the design description, the testbench with the release's benches, its mutants and its coverage
+ccm8k-eco-ci: ccm8k-eco-source
+	signoff run signoff/ccm8k_eco.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff-ccm8k-eco-ci
+
+# Judge the constraints on the patched synthesis
+ccm8k-eco-early: ccm8k-eco-synth
+	signoff run signoff/ccm8k_eco.toml --early $(CCM8K_ECO_SYNTH) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-ccm8k-eco-early
+
 # The metal change on release 1.3's final database, which the change only reads
 # Release 1.3 is built by its own targets (make ccm8k-spare-final); these rules stop where its files are missing
 # rather than rebuild them.
@@ -297,7 +308,19 @@ $(CCM8K_ECO_LAYOUT)/compare_routes.txt: scripts/compare_routes.py $(CCM8K_ECO_FI
 	  && mv $@.new $@
 	@cat $@
 
-.PHONY: ccm8k-eco-final ccm8k-eco-timing
+.PHONY: ccm8k-eco-final ccm8k-eco-timing ccm8k-eco-picture
+
+# Draw the routed layout with the nets whose wiring the change altered
+CCM8K_ECO_PICTURE := $(CCM8K_ECO_LAYOUT)/ccm8k_eco_routed.png
+$(CCM8K_ECO_PICTURE): scripts/draw_layout.py $(CCM8K_ECO_FINAL_DEF) $(CCM8K_ECO_LAYOUT)/compare_routes.txt
+	$(PYTHON) scripts/draw_layout.py --def $(CCM8K_ECO_FINAL_DEF) $(addprefix --lef ,$(GDS_LEFS)) --bands 8 --width 840 \
+	  --mark-nets $(CCM8K_ECO_LAYOUT)/compare_routes.txt --out $@ > $(CCM8K_ECO_LAYOUT)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(CCM8K_ECO_LAYOUT)/logs/picture.log; exit 1; }
+	@cat $(CCM8K_ECO_LAYOUT)/logs/picture.log
+	@size=$$(stat -c %s $@); echo "picture $@: $$size bytes"; \
+	  test $$size -le 307200 || { echo "picture over 300 kB"; rm -f $@; exit 1; }
+
+ccm8k-eco-picture: $(CCM8K_ECO_PICTURE)
 
 ccm8k-eco-final: $(CCM8K_ECO_LAYOUT)/12_final.odb $(CCM8K_ECO_GDS) $(CCM8K_ECO_LAYOUT)/compare_routes.txt ccm8k-eco-timing
 
@@ -361,18 +384,28 @@ ccm8k-eco-abstract-check: ccm8k-eco-views
 	$(PYTHON_EXE) scripts/compare_gds.py $(CCM8K_ECO_GDS) ccm $(CCM8K_ECO_LAYOUT)/ccm8k_handoff.gds ccm8k || status=1; \
 	exit $$status
 
-# Copy the built abstract and timing models over the committed ones, once the abstract passes its checks
+# Copy the built abstract, timing models and constraints over the committed ones, once the abstract passes its
+# checks; the GDS, netlist and parasitics stay in the build folder
+CCM8K_ECO_COMMITTED_VIEWS := ccm8k.lef ccm8k_ss.lib ccm8k_ff.lib ccm8k_func.sdc ccm8k_shift.sdc
 ccm8k-eco-views-update: ccm8k-eco-abstract-check
 	mkdir -p $(CCM8K_ECO_COMMITTED)
-	cp $(addprefix $(CCM8K_ECO_VIEW_DIR)/,ccm8k.lef ccm8k_ss.lib ccm8k_ff.lib) $(CCM8K_ECO_COMMITTED)/
+	cp $(addprefix $(CCM8K_ECO_VIEW_DIR)/,$(CCM8K_ECO_COMMITTED_VIEWS)) $(CCM8K_ECO_COMMITTED)/
 
-# Gather the GDS and every view of the set in one folder
+# Gather the GDS and every view of the set in one folder, with a list of the files and the run that made them
 ccm8k-eco-handoff: ccm8k-eco-abstract-check
 	rm -rf $(CCM8K_ECO_HANDOFF_DIR)
 	mkdir -p $(CCM8K_ECO_HANDOFF_DIR)
 	cp $(CCM8K_ECO_LAYOUT)/ccm8k_handoff.gds $(CCM8K_ECO_HANDOFF_DIR)/ccm8k.gds
 	cp $(CCM8K_ECO_VIEWS) $(CCM8K_ECO_HANDOFF_DIR)/
-	@ls -l $(CCM8K_ECO_HANDOFF_DIR)
+	$(PYTHON) scripts/handoff_manifest.py --folder $(CCM8K_ECO_HANDOFF_DIR) --build $(CCM8K_ECO_BUILD) --release ccm8k-eco \
+	  --command "make $(strip $(MAKECMDGOALS) $(MAKEOVERRIDES))"
+	@for view in $(CCM8K_ECO_COMMITTED_VIEWS); do \
+	  if cmp -s $(CCM8K_ECO_HANDOFF_DIR)/$$view $(CCM8K_ECO_COMMITTED)/$$view; then \
+	    echo "PASS ccm8k-eco hand-off: $$view equals $(CCM8K_ECO_COMMITTED)/$$view"; \
+	  else \
+	    echo "FAIL ccm8k-eco hand-off: $$view differs from $(CCM8K_ECO_COMMITTED)/$$view"; status=1; \
+	  fi; \
+	done; exit $${status:-0}
 
 # Gate-level checks of the release's netlist, each with a run that must fail on release 1.3's
 CCM8K_ECO_GATES := $(CCM8K_ECO_BUILD)/gates
