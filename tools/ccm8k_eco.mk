@@ -391,6 +391,13 @@ ccm8k-eco-views-update: ccm8k-eco-abstract-check
 	mkdir -p $(CCM8K_ECO_COMMITTED)
 	cp $(addprefix $(CCM8K_ECO_VIEW_DIR)/,$(CCM8K_ECO_COMMITTED_VIEWS)) $(CCM8K_ECO_COMMITTED)/
 
+# Tabulate the committed models' timing at every port for the integration notes
+.PHONY: ccm8k-eco-port-timing
+ccm8k-eco-port-timing:
+	$(PYTHON) scripts/port_timing.py --slow $(CCM8K_ECO_COMMITTED)/ccm8k_ss.lib --fast $(CCM8K_ECO_COMMITTED)/ccm8k_ff.lib \
+	  --rtl rtl/ccm.sv --config signoff/ccm8k_eco.toml --sdc constraints/ccm_func.sdc --target ccm8k-eco-port-timing \
+	  --out doc/port_timing_ccm8k_eco.rst
+
 # Gather the GDS and every view of the set in one folder, with a list of the files and the run that made them
 ccm8k-eco-handoff: ccm8k-eco-abstract-check
 	rm -rf $(CCM8K_ECO_HANDOFF_DIR)
