@@ -2,9 +2,10 @@ Release 1.4 of ccm8k
 ====================
 
 Release 1.4 of ``ccm8k`` adds ``STATUS.CLIPPED`` (bit 10) and ``REVISION`` 4
-to release 1.3 in the metal and via layers alone. This record covers the
-first change and its first sign-off runs; the level is not yet signed off and
-is not yet part of ``make signoff``.
+to release 1.3 in the metal and via layers alone. It was built on the routed
+database of run ``ccm8k-spare-8`` and signed off in ``make signoff`` (run
+``signoff-12``), where it stands open on one pending item, the same fault of
+the equivalence check as release 1.3's.
 
 Sources
 -------
@@ -115,41 +116,135 @@ SS, from ``u_matrix.product_carry[43]`` through ``spare_59_inv_0``,
 ``spare_59_aoi22_0``, ``spare_8_nand2_0``, ``spare_8_inv_0`` and
 ``spare_72_aoi22_0``.
 
-Checks and sign-off so far
---------------------------
+Picture
+-------
+
+.. figure:: ../doc/img/ccm8k_eco_routed.png
+   :width: 420
+   :alt: Routed release 1.4 of ccm8k with the 64 nets whose wiring the change altered drawn in magenta near the south edge
+
+   The final layout of run ``ccm8k-eco-1`` (``make ccm8k-eco-picture``), with
+   the 64 nets that sign-off counts as rerouted drawn over it.
+
+The changed nets stay in the south third of the die, between the matrix's last
+stage, the output queue and the control registers. The longest is the queue's
+valid bit to the clip term (70 um, driven by the spare BUFx4 of cluster 100),
+and the clear and read data nets run from the control registers to cluster 72.
+
+Checks
+------
 
 ``make ccm8k-eco-checks`` passed: M7 bands, cell counts, register fanout, the
 four-state reset runs on the RTL and the ECO netlist, scan shift through all
 16 chains with release 1.3's chain table, the gate-level ``STATUS`` read
 (``REVISION`` 4, failing on release 1.3's netlist), the revision cell trace and
-the ``CLIPPED`` bench at gate level on the ECO netlist (failing on release
-1.3's with 47 errors). The abstract equals release 1.3's apart from its header.
+the ``CLIPPED`` bench and the clipped case at gate level on the ECO netlist
+(the bench fails on release 1.3's with 47 errors). The abstract equals release
+1.3's apart from its header, and the port timing of the new models is within
+0.5 ps of release 1.3's at every interface.
 
-``signoff run signoff/ccm8k_eco.toml`` (run ``ccm8k-eco-signoff-2``): 29 checks
-passed, ``frozen`` among them (ports, pins, pin order, outline, placement, base
-layers and clock tree unchanged, ``cells_moved`` and ``cells_resized`` 0,
-``nets_rerouted`` 64 within the goal of 80), and two failed:
+Equivalence
+-----------
 
-- ``equiv`` proves every output, macro input and synthesized register, the two
-  new flops and read data bit 10 among them, but leaves 12 unused ``ctl_clk``
-  spare flops undecided, the fault of the check that release 1.3's pending row
-  describes.
-- ``record`` has no figures of the level yet.
+Sign-off's ``equiv`` proves all 82 outputs, 1,112 macro inputs, every clock
+and reset and 10,747 of 10,759 registers' next states, the two spare flops in
+use and read data bit 10 among them. It leaves 12 unused ``ctl_clk`` spare
+flops undecided, as it leaves 14 on release 1.3:
 
-Left open
----------
+.. code-block:: text
 
-- The level's ``equiv`` item needs its own pending row, and the equivalence
-  checker's stand-in (``make ccm8k-eco-equivalence``) gives no answer on the
-  ECO netlist, though the same script passes on release 1.3's netlist and on
-  the patched synthesis. A run with the reset named was stopped after 20
-  minutes.
-- The release's testbench case and the ``CLIPPED`` bench are sign-off's
-  extra benches, so its gate-level runs do not take them; the project's own
-  gate-level run does.
-- The Liberty models were written from the ECO database and compared with
-  release 1.3's only on single arcs.
-- The hand-off manifest has no entry for the release, the level is not in
-  ``make signoff``, and the integration notes, README column and review rows U1
-  and U3 are not written.
-- The whole chain of targets was not run from an empty build folder.
+   ERROR equiv        5 of 6 items passed, 26 s
+     registers: 12 of 10759 registers' next states are undecided: spare_0_flop_1,
+     spare_114_flop_0, spare_115_flop_1, spare_116_flop_1, spare_118_flop_0 and 7 more
+
+Run again with sign-off 1.6d at the start of this work, the check gave the
+same 12 on release 1.4 and the same 14 on release 1.3. The spares that the
+change did not touch are connected as in release 1.3, where the spare flop
+table found nothing that sets the undecided apart, so the item stands on the
+pending list as ``ccm8k-eco:equiv:registers``, a fault of the check.
+
+The equivalence checker could not stand in, as it does for release 1.3: on
+the ECO netlist against the patched RTL it gave no answer (exit 2, "no relation
+between the registers was found"), with the spare flops renamed to the
+registers that they hold and with release 1.3's synthesis hints alike, while it
+proves the patched synthesis against the same RTL. ``make
+ccm8k-eco-spare-flops`` stands in. It checks that each undecided flop takes its
+own cluster's tie cell on D and that its output reaches, through buffers
+alone, only the scan inputs of flops whose scan enable comes from ``scan_en``.
+With ``scan_en`` at 0, as sign-off compares, the state of such a flop reaches
+no output and no other register's next state, so its undecided next state
+cannot change the design's behaviour. The check also holds the two flops in
+use to proved, and it fails on a list of points that names ``spare_72_flop_0``,
+whose output drives the change's logic:
+
+.. code-block:: text
+
+   spare flops: PASS the 12 undecided spare flops reach only scan inputs and scan outputs, so with scan_en at 0
+   none reaches an output or another register's next state
+   spare flops: PASS the 2 spare flops in use (spare_72_flop_0, spare_72_flop_1) are not undecided
+   PASS the spare flop check fails on a list that names spare_72_flop_0, whose QN drives the change's logic
+
+Sign-off
+--------
+
+Run ``signoff-12``, ``make signoff SIGNOFF_ARGS=--record`` from one clean
+checkout of commit 50dd91b with an empty HOME and no update during the run,
+built release 1.3 and then this release on its database from an empty build
+folder, with every other level, in 72 minutes. The release's lane ended at
+14:09, 18 minutes after the other three. Every level but the two releases of
+``ccm8k`` with spares gave ``SIGNOFF PASS`` with its figures unchanged, and
+this release gave:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed
+   OPEN  equiv        5 of 6 items passed
+   PASS  slack        33 of 33 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN ccm8k-eco (not signed off): 29 passed; open: equiv; not applicable: antenna, levels, faults, record
+
+Its figures, now in ``runs/signoff.csv``: setup +42.9 ps at SS, hold +9.8 ps
+at FF and +32.5 ps at SS, 44,210 cells after synthesis, 53,548 placed cells of
+8,426 um2, 41.3 mW on the workload at TT, IR drop 0.80% and 0.67%, 357,728 um
+of wire, 0 DRC violations outside the stock classes. ``frozen`` counts 0 cells
+moved, 0 resized, 3 added and 3 removed (the revision tie cells whose outputs
+changed) and 64 nets rerouted. Mutants: 30 of 30 and 18 of 20 in the control
+logic, 28 and 18 by the locked testbench alone. Every own script passed: IR
+drop, M7 bands, register fanout, the reset runs on the RTL and the final
+netlist, scan shift through 16 chains, the ``STATUS`` read and revision cells
+with their failing runs on release 1.3, the gate-level ``CLIPPED`` runs and
+the spare flop check.
+
+``signoff run signoff/ccm8k_eco.toml --release`` in the same clone (run
+``release-9``, 19 min 46 s): ``SIGNOFF FAIL ccm8k-eco (not signed off): 30
+passed; failed: equiv``. At the release bars nothing may stay open, so the
+pending equivalence item fails there. Every other check passed, the record
+against ``runs/signoff.csv`` among them.
+
+Views
+-----
+
+``make ccm8k-eco-views`` writes the views from the changed database as release
+1.3's were written, one corner a session with only that corner's libraries
+loaded, from the functional constraints without input drivers. The FF model's
+``clk`` tree is 98.8 to 163.8 ps against 161.9 to 271.5 ps at SS, so the fast
+model carries fast delays. The abstract, both models and the constraints of
+both modes are committed under ``views/ccm8k_1_4`` and compared with the
+rebuilt ones by sign-off's ``rebuilt``. The constraints differ from release
+1.3's in the header and in the register nearest the mean ``clk`` arrival,
+which the port budgets refer to. ``make ccm8k-eco-handoff`` gathers the GDS,
+netlist and parasitics beside them with a manifest of checksums. These three
+are not committed, since the repository keeps no netlist, GDS or SPEF.
+
+Not checked
+-----------
+
+- The chip timing trial was not run with the 1.4 models. Their port figures
+  are within 0.5 ps of release 1.3's, whose trial met at SS and FF.
+- The release's clipped case and ``CLIPPED`` bench are sign-off's extra
+  benches, so sign-off's gate-level runs (``gatesim``) do not take them;
+  ``make ccm8k-eco-gates`` runs both on the ECO netlist.
+- The equivalence of the ECO netlist with the RTL rests on sign-off's proof
+  of all but the 12 undecided spare flops and on the spare flop check, not on
+  a proof by the equivalence checker.

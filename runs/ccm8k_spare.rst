@@ -726,6 +726,23 @@ own times add up to 2,565 s, about 43 minutes, which is what they would take one
 after another while five lanes share the machine; run ``ci-7`` took 22 min 26 s
 for 24 steps one after another on an otherwise idle machine.
 
+Sign-off 1.6d was asked again for ``equiv`` alone on run 8 (run
+``ccm8k-spare-equiv-retry``) and left the same 14 spare flops undecided. The
+spare flop table now also checks that each undecided flop reaches only scan
+inputs of flops whose scan enable comes from ``scan_en``, through buffers
+alone, so that with ``scan_en`` at 0 its state reaches no output and no other
+register. It passes on run 8, and on release 1.4 it fails on a list that
+names a flop in use (run record "Release 1.4 of ccm8k").
+
+Run ``signoff-12``, ``make signoff SIGNOFF_ARGS=--record`` from one clean
+checkout of 50dd91b with an empty HOME and no update during the run, rebuilt
+this release with the other seven levels in 72 minutes and gave the same
+verdicts and figures as ``signoff-11``, ``SIGNOFF OPEN`` on the pending
+equivalence item with every own script passing. The CI of stop 32's landing
+failed once on ``ccm-lp-ci``, where the sign-off command could not start a
+mutant's bench script that it had just written (``Text file busy``); CI now
+runs such a step once more in full and names it.
+
 Left open
 ---------
 

@@ -88,3 +88,9 @@ ccm8k-eco-signoff-2,2026-12-23 07:34,signoff run signoff/ccm8k_eco.toml (work tr
 signoff-10,2026-12-23 08:25,make signoff SIGNOFF_ARGS=--record (one clean clone of 82b92d0; empty HOME),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,stopped after 36 min: the kernel killed the ccm8k-spare sign-off for memory while a release 1.4 sign-off ran beside it; ccm ccm5 and ccm-lp had given SIGNOFF PASS with the lock compared; not used,,,,,,,,ccm8k_spare.rst
 signoff-11,2026-12-23 09:02,make signoff SIGNOFF_ARGS=--record (one clean clone of c4dabc5; empty HOME; no update during the run),releases 1.0 1.1 and 1.2 and derivative ccm5 and speed grade ccm8k and its release 1.3 with the handshake registers,9 and 5,GDS and full sign-off of seven levels (six SIGNOFF PASS; ccm8k-spare SIGNOFF OPEN on its pending equivalence item alone; every own script passed including scan shift chip timing trial port structure and port bench; figures unchanged; 57 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8,0,0 outside stock classes,ccm8k_spare.rst
 release-8,2026-12-23 10:01,signoff run signoff/ccm8k_spare.toml --release (in the clone of signoff-11),ccm8k release 1.3 with the handshake registers,9,release bars (SIGNOFF FAIL on the pending equivalence item alone; 29 passed with the record; 12 min),44190,8426,43.3,0.0,9.8,0,0 outside stock classes,ccm8k_spare.rst
+ccm8k-spare-equiv-retry,2026-12-23 12:15,signoff run signoff/ccm8k_spare.toml --only equiv (sign-off 1.6d; run ccm8k-spare-8),ccm8k release 1.3 with the handshake patch,9,equivalence tried again (the same 14 ctl_clk spare flops undecided; open on the pending row),44190,,,,,,,ccm8k_eco.rst
+ccm8k-eco-equiv-retry,2026-12-23 12:15,signoff run signoff/ccm8k_eco.toml --only equiv (sign-off 1.6d; run ccm8k-eco-1),ccm8k release 1.4 (STATUS.CLIPPED),9,equivalence tried again (the same 12 unused ctl_clk spare flops undecided; pending row added and the spare flop check written to stand in),44210,,,,,,,ccm8k_eco.rst
+ccm8k-eco-ci-1,2026-12-23 12:28,make ccm8k-eco-ci ccm8k-eco-early (work tree),ccm8k release 1.4 (STATUS.CLIPPED),9,CI checks (lock design bench coverage mutants passed: 30 of 30 and 18 of 20 control; early passed),44210,,,,,,,ccm8k_eco.rst
+ccm8k-eco-signoff-3,2026-12-23 12:33,make ccm8k-eco-signoff (work tree; run ccm8k-eco-1),ccm8k release 1.4 (STATUS.CLIPPED),9,full sign-off and own scripts (29 passed; equiv open on its pending row; record failed without --record; every own script passed with the spare flop check; 20 min 42 s),44210,8426,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
+signoff-12,2026-12-23 12:57,make signoff SIGNOFF_ARGS=--record (one clean clone of 50dd91b; empty HOME; no update during the run),releases 1.0 1.1 1.2 1.3 and 1.4 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of eight levels (six SIGNOFF PASS with figures unchanged; ccm8k-spare and ccm8k-eco SIGNOFF OPEN each on its pending equivalence item alone; every own script passed; 72 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190 / 44210,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3 / 42.9,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8 / 9.8,0,0 outside stock classes,ccm8k_eco.rst
+release-9,2026-12-23 15:01,signoff run signoff/ccm8k_eco.toml --release -j 4 (in the clone of signoff-12),ccm8k release 1.4 (STATUS.CLIPPED),9,release bars (SIGNOFF FAIL on the pending equivalence item alone; 30 passed with the record; 20 min),44210,8426,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst

@@ -110,6 +110,25 @@ ccm8k,setup_slack_ns,0.042386
 ccm8k,synth_cells,44139
 ccm8k,timed_endpoints,43342
 ccm8k,wire_length_um,339369
+ccm8k-eco,bench_cycles,9311
+ccm8k-eco,bench_latency_cycles,17
+ccm8k-eco,bench_rate_pct,100
+ccm8k-eco,bench_stream_begin_ns,4305.2
+ccm8k-eco,bench_stream_end_ns,7712.2
+ccm8k-eco,cell_area_um2,8426.47
+ccm8k-eco,core_area_um2,34113
+ccm8k-eco,die_area_um2,35753
+ccm8k-eco,excepted_endpoints,38
+ccm8k-eco,exceptions,11
+ccm8k-eco,hold_slack_ns,0.009755
+ccm8k-eco,max_delays_ns,0.833
+ccm8k-eco,multicycles,3
+ccm8k-eco,period_ns,0.833
+ccm8k-eco,power_mw,41.2557
+ccm8k-eco,setup_slack_ns,0.042933
+ccm8k-eco,synth_cells,44210
+ccm8k-eco,timed_endpoints,43858
+ccm8k-eco,wire_length_um,357728
 ccm8k-spare,bench_cycles,9311
 ccm8k-spare,bench_latency_cycles,17
 ccm8k-spare,bench_rate_pct,100
