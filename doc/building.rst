@@ -8,8 +8,8 @@ ASAP7 platform is read from ``$FLOW_HOME/platforms/asap7``. Every generated
 file goes to ``build/``, which is never committed. The release 1.0 flow builds
 in ``build/`` itself, and each later level in a folder of its own below it
 (``build/eco``, ``build/ccm5``, ``build/ccm-lp``, ``build/ccm5-lp`` and
-``build/ccm8k``, ``build/ccm8k-spare``), from a copy of the frozen sources with its release's patches
-applied in ``src/``.
+``build/ccm8k``, ``build/ccm8k-spare``, ``build/ccm8k-eco``), from a copy of the frozen sources with its
+release's patches applied in ``src/``.
 
 Targets
 -------
@@ -30,9 +30,12 @@ Targets
        the settle mark's checks, the macro counts, the speed grade's lock,
        design, testbench, mutants, coverage and early check with its port and
        datapath benches, release 1.3's lock, design, testbench, mutants,
-       coverage and early check with its revision cell check and ``STATUS``
-       read, and the abstract routing trials, in five lanes side by side after
-       one step that builds the shared copies and syntheses. It ends with a
+       coverage and early check with its revision cell check, ``STATUS``
+       read and port checks, release 1.4's lock, design, testbench, mutants,
+       coverage and early check, and the abstract routing trials, in five lanes
+       side by side after one step that builds the shared copies and syntheses.
+       A step that the sign-off command could not start (``Text file busy``)
+       is run once more in full, and the summary names it. It ends with a
        line ``N passed, N failed in N s``. This is the project's test command.
    * - ``make synth``
      - Synthesis into ``build/synth/ccm.v``, with the cell count by unit.
@@ -44,15 +47,15 @@ Targets
    * - ``make signoff``
      - The whole flow from a clean checkout to GDS and the hand-off views,
        the sign-off command on that build and the project's own target
-       scripts, for seven levels in four lanes side by side: release 1.0
+       scripts, for eight levels in four lanes side by side: release 1.0
        (``make signoff-ccm``) and then the release 1.1 ECO built on it
        (``make eco-signoff``), ``ccm5`` (``make ccm5-signoff``) and then
        ``ccm5-lp`` (``make ccm5-lp-signoff``), and ``ccm-lp`` (``make
        ccm-lp-signoff``) and then the speed grade ``ccm8k`` (``make
        ccm8k-signoff``, ``make ccm8k-read-path``), and release 1.3 of
        ``ccm8k`` with its own checks, the metal trial, the chip timing trial
-       and the port checks. From one clean checkout it took 57 minutes (run
-       ``signoff-11``).
+       and the port checks, and then release 1.4 built on its database. From
+       one clean checkout it took 72 minutes (run ``signoff-12``).
    * - ``make views``, ``make gds``
      - The hand-off views (LEF, Liberty at SS and FF, SPEF, netlist, SDC of
        both modes) and the GDS, in ``build/layout/``.
@@ -182,6 +185,26 @@ Targets
      - Release 1.3's spare flop connections beside the undecided points of
        its last sign-off, with a failing copy, and the chip timing trial of its
        committed models.
+   * - ``make ccm8k-eco-rtl-bench``, ``make ccm8k-eco-clipped-bench``,
+       ``make ccm8k-eco-mutants``, ``make ccm8k-eco-model``
+     - Release 1.4 of ``ccm8k`` at RTL: the grade's release 1.3 copy with the
+       patches in ``eco/ccm8k_1_4/``, the testbench's runs and the clipped
+       case in both simulators, the ``CLIPPED`` bench, its seven mutants and
+       release 1.3 itself as failing copies, and the model's tests with the
+       new ones failing on release 1.3's model.
+   * - ``make ccm8k-eco-final``, ``make ccm8k-eco-views``,
+       ``make ccm8k-eco-handoff``, ``make ccm8k-eco-picture``
+     - The metal-only change on release 1.3's final database, its final
+       timing with the paths through the matrix's tap, its wiring against
+       release 1.3's, the views and hand-off set named ``ccm8k``, and the
+       layout picture with the changed nets marked.
+   * - ``make ccm8k-eco-signoff``, ``make ccm8k-eco-checks``,
+       ``make ccm8k-eco-spare-flops``, ``make ccm8k-eco-ci ccm8k-eco-early``
+     - Sign-off of release 1.4 with the project's own scripts: M7 bands,
+       register fanout, reset runs, scan shift, the ``STATUS`` read and
+       revision cells, the gate-level ``CLIPPED`` runs, and the undecided
+       spare flops held to scan paths, each with its failing copy; and its CI
+       checks.
    * - ``make chip-timing``
      - Times a block's models in a test top with AXI4-Lite registers on
        ``ctl_clk_out``, with and without the two-cycle exception
@@ -194,6 +217,6 @@ Targets
 
 The hand-off sets are collected in ``build/handoff/`` (1.0),
 ``build/handoff-1.1/``, ``build/handoff-ccm5/``, ``build/handoff-ccm-lp/``,
-``build/handoff-ccm5-lp/``, ``build/handoff-ccm8k/`` and
-``build/handoff-ccm8k-spare/``, each with a list of its
+``build/handoff-ccm5-lp/``, ``build/handoff-ccm8k/``,
+``build/handoff-ccm8k-spare/`` and ``build/ccm8k-eco/handoff/``, each with a list of its
 files.

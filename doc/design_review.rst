@@ -792,3 +792,52 @@ release 1.4.
      - run record "Release 1.3 of ccm8k", section "Chip timing trial"
        (spread 139 ps before and 113 ps after at SS; +13.2 ps against the
        plan's estimate of about +40 ps, with the reason)
+
+Release 1.4 of ccm8k
+--------------------
+
+Rows U1 and U3 of the same review concern the ``CLIPPED`` flag of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 40 30 26
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - U1
+     - medium
+     - The accepted write is high for a whole control cycle, two ``clk``
+       edges. A ``clk`` sticky flag cleared by it clears one edge early, so a
+       ``STATUS`` read accepted at the same control edge as a clearing write
+       returns 0 where the interface promises the value from before the
+       write, and a pixel that sets the flag between the two edges is erased.
+     - The clear is one ``clk`` pulse at the write's handshake edge: the
+       registered write decode of ``STATUS`` with data bit 10 and the strobe
+       of byte 1, gated with ``control_edge``.
+     - the release's clipped case (three ``STATUS`` reads paired with a
+       clearing write, each taken at the write's edge) and the ``CLIPPED``
+       bench on the RTL in both simulators (run ``ccm8k-eco-rtl-1``) and on
+       the ECO netlist (``make ccm8k-eco-gates`` in ``signoff-12``); mutant
+       ``clipped_clear_ungated`` caught
+   * - U3
+     - medium
+     - The matrix's clamp decisions are formed one stage before the white
+       clip's, so "a set in the same cycle as the clear wins" meant different
+       edges for the two causes, and the gated matrix and clip registers hold
+       the last pixel through blanking, so an unqualified set re-arms in
+       every blanking cycle.
+     - The matrix's term is registered in a second spare flop so that both
+       terms enter the sticky flag at the clip stage, each qualified with its
+       stage's valid bit; the specification gives the edge at which a pixel
+       counts; the tap on the matrix's last stage is judged from timing.
+     - the ``CLIPPED`` bench (each colour clamped at 0 and 4095 and lowered
+       by the white level, ``ENABLE`` 0, blanking after a clamped pixel, a
+       clamped pixel at each ``clk`` edge around the clear) on the RTL and
+       the ECO netlist; mutants ``clipped_matrix_valid``,
+       ``clipped_clip_valid``, ``clipped_matrix_early`` and
+       ``clipped_clear_wins`` caught; sign-off ``slack`` of ``ccm8k-eco`` in
+       ``signoff-12`` (the matrix's last stage +95.5 to +88.9 ps at SS, the
+       worst path into the registered clamp term +94.7 ps)

@@ -1019,6 +1019,106 @@ of ccm8k"): it moves revision bits 0 and 1 to their low cells and drives bit 2
 from the nearest spare inverter, reroutes five nets on M1 to M4 and reads
 ``REVISION`` 4 from the changed netlist.
 
+Release 1.4 of ccm8k
+--------------------
+
+Release 1.4 of ``ccm8k`` adds ``STATUS.CLIPPED`` (bit 10), so that tuning
+firmware can tell that a frame was corrected with a matrix or a white level
+that saturates without reading its pixels, and ``STATUS.REVISION`` reads 4. The
+interface document of the release, section "Registers", gives the flag's set,
+clear and reset, and the edge at which a pixel counts. Everything else at the
+ports is that of release 1.3, and so are the outline, pins, placement, clock
+tree and abstract: the change was made on the routed 1.3 database in the metal
+and via layers alone, with every cell where it was. The hand-off cell is again
+``ccm8k``. The figures below come from run ``ccm8k-eco-1`` and sign-off run
+``signoff-12``.
+
+``STATUS`` reads as follows (section "STATUS in each release"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Cell
+     - ``LANES``
+     - ``REVISION``
+     - Power-up wait
+   * - 1.4 of ``ccm8k``, with ``CLIPPED``
+     - ``ccm8k``
+     - 9
+     - 4
+     - not needed
+
+Spares used
+~~~~~~~~~~~
+
+The change takes 26 of the 1,488 spare cells, in nine clusters. Two spare flops
+of cluster 72 hold the sticky flag (``spare_72_flop_1``) and the matrix's
+registered clamp term (``spare_72_flop_0``), each on the ungated ``clk`` tree
+and still in its scan chain, so the chain table of release 1.3 stands. The
+gates form the clamp and clip terms at the matrix and queue, the clear from the
+registered ``STATUS`` write, and bit 10 of the read data. Revision bits 0 and 1
+moved to their low tie cells and bit 2 to its high cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Spares used
+     - Free spares within 15 um
+   * - 72
+     - both flops, NOR2, NAND2, AOI22, OAI22, INV
+     - 16
+   * - 8
+     - two NAND2, AOI22, INV
+     - 43
+   * - 9
+     - INV, OAI22
+     - 30
+   * - 59
+     - INV, AOI22
+     - none
+   * - 79
+     - NOR2, NAND2, AOI22
+     - 31
+   * - 100
+     - BUFx4 on the 70 um net of the queue's valid bit
+     - 33
+   * - 1
+     - NAND2, AOI22, INV
+     - 37
+   * - 121
+     - two NAND2, NOR2
+     - 26
+   * - 122
+     - INV
+     - 40
+
+The other 1,462 spares stay as release 1.3 left them, on their tie nets. A
+later metal fix near the matrix's last stage should take its cells from
+clusters 8, 79 and 122 rather than 59 and 72.
+
+Views
+~~~~~
+
+``make ccm8k-eco-handoff`` builds the set in ``build/ccm8k-eco/handoff/``
+with a manifest of sizes and checksums. The abstract, both Liberty models and
+the constraints of both modes are committed under ``views/ccm8k_1_4/``. The
+GDS, netlist and SPEF are built, not committed, since the repository keeps no
+netlist, GDS or parasitics. The views were rebuilt from the changed database
+as those of release 1.3 were: extraction of the whole layout, then one session
+for each corner, each with only its own corner's libraries loaded and the
+functional constraints without input drivers. The abstract equals that of
+release 1.3 below its header line, so a chip floorplan made for 1.3 takes 1.4
+unchanged. The port timing moved by at most 0.5 ps from that of 1.3, and the
+chip timing trial was not run again with the 1.4 models. Read the constraints
+from the committed files. Apart from the header line they differ from those of
+release 1.3 only in the register whose clock pin the pixel port budgets refer
+to, the one nearest the mean ``clk`` arrival, which the constraints pick again
+on the changed layout.
+
+.. include:: port_timing_ccm8k_eco.rst
+
 Placement
 ---------
 

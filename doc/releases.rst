@@ -417,10 +417,79 @@ path, macro count, register fanout, scan shift, port structure and port
 comparison checks pass, and so does the metal trial. The chip timing trial
 with the release 1.3 models meets setup and hold at SS and FF.
 
+Release 1.4 of ccm8k
+--------------------
+
+Release 1.4 of ``ccm8k`` adds ``STATUS.CLIPPED``, set by every pixel of an
+enabled frame with a component clamped by the matrix or lowered by the white
+clip, and ``STATUS.REVISION`` reads 4. It is the first change made in the metal
+and via layers alone: the script ``eco/ccm8k_1_4/clipped.tcl`` wires 26 spare
+cells of release 1.3 into the function and moves three revision bits, on the
+routed 1.3 database, with no cell added, moved or resized. The 1.3 sources and
+scripts stay as they are, and the release's RTL, model, specification and test
+changes are patches in ``eco/ccm8k_1_4/``. The sign-off level ``ccm8k-eco``
+holds the layout to that of 1.3 in ports, pins, pin order, outline, placement,
+base layers and clock tree. ``make ccm8k-eco-handoff`` builds its set, and its
+abstract, models and constraints are committed under ``views/ccm8k_1_4/``. The
+run record "Release 1.4 of ccm8k" tells how it was built, and the integration
+notes, section "Release 1.4 of ccm8k", list the spares that it used.
+
+.. figure:: img/ccm8k_eco_routed.png
+   :width: 380
+   :alt: Routed release 1.4 of ccm8k: the 64 nets whose wiring the change altered drawn in magenta near the south edge, between the matrix, the output queue and the control registers
+
+   Release 1.4 of ``ccm8k`` in run ``ccm8k-eco-1``, with the nets whose wiring
+   the change altered.
+
+Against release 1.3, from the sign-off runs ``signoff-12`` and ``signoff-11``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.3
+   * - Setup at SS, hold at FF and SS
+     - +42.9, +9.8, +32.5 ps
+     - +43.3, +9.8, +32.5 ps
+   * - Cells after synthesis
+     - 44,210
+     - 44,190
+   * - Standard cells and their area in the final layout
+     - 53,548, 8,426 um2
+     - 53,548, 8,427 um2
+   * - Cells added, removed, moved, resized against 1.3
+     - 3, 3 (revision tie cells whose outputs changed), 0, 0
+     - not applicable
+   * - Nets rerouted, goal at most 80
+     - 64
+     - not applicable
+   * - Power on the workload at TT
+     - 41.3 mW
+     - 41.3 mW
+   * - Static IR drop, VDD and VSS
+     - 0.80%, 0.67%
+     - 0.80%, 0.67%
+   * - Wire length
+     - 357,728 um
+     - 357,310 um
+
+In run ``signoff-12`` the release gave ``SIGNOFF OPEN`` on the equivalence of
+the final netlist with the patched synthesis alone. Every output, macro input,
+clock, reset and register is proved, the two spare flops in use among them,
+but for 12 unused ``ctl_clk`` spare flops that the check leaves undecided, as
+it does on release 1.3. Each of them reaches only scan inputs, which
+``make ccm8k-eco-spare-flops`` checks in its place. At the release bars (run
+``release-9``) the level fails on that item alone, with the record passing.
+
 Open points
 -----------
 
-Nothing is on the pending list. The following rest on estimates or stay open.
+Two items are on the pending list, one for each of releases 1.3 and 1.4 of
+``ccm8k``: sign-off's equivalence of the final netlist with its synthesis
+leaves unused ``ctl_clk`` spare flops undecided (sections "Release 1.3 of
+ccm8k" and "Release 1.4 of ccm8k"). The following rest on estimates or stay
+open.
 
 - The SRAM has only a typical timing view and no layout in the kit. Every SRAM
   timing, power and drop figure is an estimate, and DRC and LVS see the macro
@@ -483,10 +552,10 @@ Nothing is on the pending list. The following rest on estimates or stay open.
   tree was built, where hold repair covered its inputs, and the depth of the
   gated clock branches (at most two buffer levels below each gate) is
   measured, not held by a rule of the flow.
-- CI took 22 min 26 s in run ``ci-7``, against the aim of 20 minutes, and
-  failed its ``k8-datapath`` step on a rule that commit b405dc7 then fixed.
-  Both CI and the sign-off of every level are to be run again from one clean
-  checkout of one commit (design review, row F3).
+- CI runs its steps in five lanes side by side, since one after another they
+  took 22 min 26 s in run ``ci-7``. Now and then the sign-off command fails to
+  start a bench script that it has just written (``Text file busy``), which
+  stopped a landing once, so CI runs such a step once more in full and says so.
 
 Figures without a run record
 ----------------------------
