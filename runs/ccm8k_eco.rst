@@ -222,6 +222,21 @@ passed; failed: equiv``. At the release bars nothing may stay open, so the
 pending equivalence item fails there. Every other check passed, the record
 against ``runs/signoff.csv`` among them.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of 4ae26d4 with an empty HOME (run
+``ci-10``), with the release's CI and early checks in the first lane:
+
+::
+
+    ci: ccm8k-eco-ci passed in 320 s
+    ci: ccm8k-eco-early passed in 57 s
+    33 passed, 0 failed in 854 s
+
+No step needed the second run that CI now gives a step which the sign-off
+command could not start.
+
 Views
 -----
 

@@ -94,3 +94,4 @@ ccm8k-eco-ci-1,2026-12-23 12:28,make ccm8k-eco-ci ccm8k-eco-early (work tree),cc
 ccm8k-eco-signoff-3,2026-12-23 12:33,make ccm8k-eco-signoff (work tree; run ccm8k-eco-1),ccm8k release 1.4 (STATUS.CLIPPED),9,full sign-off and own scripts (29 passed; equiv open on its pending row; record failed without --record; every own script passed with the spare flop check; 20 min 42 s),44210,8426,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
 signoff-12,2026-12-23 12:57,make signoff SIGNOFF_ARGS=--record (one clean clone of 50dd91b; empty HOME; no update during the run),releases 1.0 1.1 1.2 1.3 and 1.4 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of eight levels (six SIGNOFF PASS with figures unchanged; ccm8k-spare and ccm8k-eco SIGNOFF OPEN each on its pending equivalence item alone; every own script passed; 72 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190 / 44210,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3 / 42.9,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8 / 9.8,0,0 outside stock classes,ccm8k_eco.rst
 release-9,2026-12-23 15:01,signoff run signoff/ccm8k_eco.toml --release -j 4 (in the clone of signoff-12),ccm8k release 1.4 (STATUS.CLIPPED),9,release bars (SIGNOFF FAIL on the pending equivalence item alone; 30 passed with the record; 20 min),44210,8426,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
+ci-10,2026-12-23 15:27,bash .ci/run (clean clone of 4ae26d4; empty HOME),eight levels,9 and 5,33 CI steps in five lanes (33 passed; no step run twice; 14 min 14 s),,,,,,,,ccm8k_eco.rst
