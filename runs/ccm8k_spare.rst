@@ -738,7 +738,7 @@ Run ``signoff-12``, ``make signoff SIGNOFF_ARGS=--record`` from one clean
 checkout of 50dd91b with an empty HOME and no update during the run, rebuilt
 this release with the other seven levels in 72 minutes and gave the same
 verdicts and figures as ``signoff-11``, ``SIGNOFF OPEN`` on the pending
-equivalence item with every own script passing. The CI of stop 32's landing
+equivalence item with every own script passing. The CI of commit 83510be
 failed once on ``ccm-lp-ci``, where the sign-off command could not start a
 mutant's bench script that it had just written (``Text file busy``); CI now
 runs such a step once more in full and names it.
