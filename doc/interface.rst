@@ -66,7 +66,9 @@ cases:
      - ``ctl_clk_out`` stopped low, pixel outputs as for ``rst_n``
 
 The synchronizers and the registered copies of each synchronized reset delay
-both its action and its release.
+both its action and its release. Each delay counts the rising edges of ``clk``
+from the change at the input to the edge right after which the output has
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +131,7 @@ and does not depend on ``s_axis_tvalid`` in the same cycle. With ``LANES`` < 9,
 ``s_axis_tready`` is low in the cycle after every accepted pixel, so at most one
 pixel is accepted in any two consecutive cycles. It is also low while the output
 queue has no free entry for a further pixel and while a grid write takes its slot.
+At all other times after reset it is high.
 
 The block keeps a column and a row counter. A pixel with ``tuser`` is at column 0,
 row 0. Each further pixel is one column to the right of the previous one, and the
@@ -172,6 +175,10 @@ queue appears with ``m_axis_tvalid`` high right after edge *n* + 18 (*n* + 17
 with ``LANES`` = 9), so the earliest output handshake is at edge *n* + 19. The
 latency figure of the testbench is this count, 18 (or 17).
 
+``m_axis_tvalid`` is high right after every edge *t* at which a pixel accepted
+at edge *t* - 18 (*t* - 17 with ``LANES`` = 9) or earlier has not yet been
+taken.
+
 The output queue holds 11 pixels (20 with ``LANES`` = 9), which is enough for the
 input to run at its full rate while the output is always ready. When the output
 stalls, the input stops before the queue can overflow, and no pixel is dropped.
@@ -199,20 +206,24 @@ The register port is AXI4-Lite with 16-bit addresses and 32-bit data, on
      - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``
 
 A write is accepted only when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are
-high. ``s_axil_awready`` and ``s_axil_wready`` then rise together for one cycle,
-and the address and data handshakes happen at the same edge. The register
-takes the new value at that edge. No further write is accepted until the write
-response has been taken (``s_axil_bvalid`` and ``s_axil_bready`` both high), so
-you can issue writes back to back without waiting and they complete in order.
-The response follows the write by one cycle, except for the committing word
-(below). ``s_axil_wstrb`` selects the bytes that are written; bytes without a
-strobe keep their value.
+high. The write readies rise after the first ``ctl_clk`` edge at which both
+valids are high and no write or response is outstanding, and the handshake is
+at the next edge (a committing word also waits for the core, see section
+`Where requests meet`_). A response taken at that same edge still counts as
+outstanding. ``s_axil_awready`` and ``s_axil_wready`` rise together for one
+cycle, so the address and data handshakes happen at the same edge, and the
+register takes the new value at that edge. You can issue writes back to back
+without waiting, and they complete in order. ``s_axil_bvalid`` rises right
+after the write's handshake edge, so the response can be taken at the next
+``ctl_clk`` edge, except for the committing word (below). ``s_axil_wstrb``
+selects the bytes that are written; bytes without a strobe keep their value.
 
-A read is accepted with ``s_axil_arready``, and the data follows with
-``s_axil_rvalid`` one cycle later and holds until ``s_axil_rready``. No further
-read is accepted until then. A read and a write may be accepted at the same
-edge. If they address the same register, the read returns the value from
-before the write.
+``s_axil_arready`` rises in the same way after the first edge at which
+``s_axil_arvalid`` is high and no read data is outstanding, counting read data
+taken at that edge. ``s_axil_rvalid`` and ``s_axil_rdata`` rise right after the
+read's handshake edge, and hold until ``s_axil_rready``. A read and a write may
+be accepted at the same edge. If they address the same register, the read
+returns the value from before the write.
 
 ``s_axil_bresp``, ``s_axil_rresp`` and ``s_axil_rdata`` keep the values of the
 last response while their valid is low, and are zero after a control reset.
@@ -325,8 +336,10 @@ The grid has ``NODES_X`` x ``NODES_Y`` x ``NODES_Z`` nodes, and a cell is
 deep.
 
 ``STATUS.LANES`` reads the lane count of the build. ``CORE_RESET`` is 1 while the
-core domain is in reset. ``COMMIT_BUSY`` is 1 from the acceptance of a committing
-word until its write response is sent.
+core domain is in reset, and changes at the third rising edge of ``clk`` after
+``rst_n`` changes, in both directions. ``COMMIT_BUSY`` is 1 from the acceptance
+of a committing word until its ``s_axil_bvalid`` rises. A control reset clears
+``COMMIT_BUSY``, and a commit that it cut off is still written.
 
 Loading the grid
 ~~~~~~~~~~~~~~~~
@@ -346,7 +359,9 @@ overwrite the staged node. A commit takes about 10 ``clk`` cycles from the
 handshake to the response when pixels are flowing.
 
 A ``COMMIT`` write whose ``J`` is above 11 or whose ``K`` is above 9 stores the
-word, writes no node and answers SLVERR. ``I`` can take any value from 0 to 15.
+word, writes no node and answers SLVERR. Such a write is not a committing word
+and is handled as any other write, also while the core is in reset. ``I`` can
+take any value from 0 to 15.
 Nodes outside the configured ``NODES_X`` x ``NODES_Y`` x ``NODES_Z`` may be
 written and are simply not used.
 
@@ -364,8 +379,9 @@ Where requests meet
    * - Case
      - Outcome
    * - Grid commit while pixels flow
-     - The write takes one input slot, between the handshake of the committing
-       word and the rise of its ``s_axil_bvalid``. Pixels accepted before that
+     - The write takes one input slot (``s_axis_tready`` low for one cycle, two
+       with ``LANES`` < 9), between the handshake of the committing word and the
+       rise of its ``s_axil_bvalid``. Pixels accepted before that
        handshake use the old node. Pixels accepted after ``s_axil_bvalid`` rises
        use the new one. A pixel accepted in between uses one or the other, and
        once one pixel uses the new node, every later pixel does. This holds at

@@ -12,7 +12,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - ``s_axis_tready`` and ``m_axis_tvalid`` low. AXI4-Lite keeps working,
         except that a committing word is not accepted.
     * - ``ctl_rst_n`` alone
-@@ -79,6 +79,8 @@
+@@ -81,6 +81,8 @@
       - at least 3, at most 6
     * - ``ctl_rst_n`` falls: AXI4-Lite ready and valid outputs low
       - at most 12
@@ -21,7 +21,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``ctl_rst_n`` rises: AXI4-Lite ready outputs may rise
       - at most 12
     * - both resets asserted: ``ctl_clk_out`` stops low
-@@ -89,13 +91,24 @@
+@@ -91,13 +93,24 @@
  A transfer that you offer in the first cycle after a reset ends simply waits
  for its ready.
  
@@ -49,7 +49,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  ``ctl_rst_n`` was asserted still writes its node, exactly as committed, but its
  write response is not sent.
  
-@@ -251,7 +264,12 @@
+@@ -262,7 +275,12 @@
       - ``STATUS``
       - read only
       - see fields
@@ -63,7 +63,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``0x0020``
       - ``COEF01``
       - read/write
-@@ -282,7 +300,12 @@
+@@ -293,7 +311,12 @@
  answers them OKAY.
  
  ``ENABLE`` = 0 passes every pixel through unchanged with the same latency. With
@@ -77,7 +77,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Legal ranges
  ~~~~~~~~~~~~
-@@ -319,6 +342,11 @@
+@@ -330,6 +353,11 @@
       - 0 to 11
       - (none)
       - 11
@@ -89,12 +89,13 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  The grid has ``NODES_X`` x ``NODES_Y`` x ``NODES_Z`` nodes, and a cell is
  2^``SHIFT_X`` pixels wide, 2^``SHIFT_Y`` rows high and 2^``SHIFT_Z`` luma codes
-@@ -326,7 +354,34 @@
- 
- ``STATUS.LANES`` reads the lane count of the build. ``CORE_RESET`` is 1 while the
- core domain is in reset. ``COMMIT_BUSY`` is 1 from the acceptance of a committing
--word until its write response is sent.
-+word until its write response is sent. ``REVISION`` reads 1.
+@@ -339,7 +367,35 @@
+ core domain is in reset, and changes at the third rising edge of ``clk`` after
+ ``rst_n`` changes, in both directions. ``COMMIT_BUSY`` is 1 from the acceptance
+ of a committing word until its ``s_axil_bvalid`` rises. A control reset clears
+-``COMMIT_BUSY``, and a commit that it cut off is still written.
++``COMMIT_BUSY``, and a commit that it cut off is still written. ``REVISION``
++reads 1.
 +
 +White clip
 +~~~~~~~~~~
@@ -125,7 +126,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  Loading the grid
  ~~~~~~~~~~~~~~~~
-@@ -391,6 +446,22 @@
+@@ -407,6 +463,22 @@
     * - Frames back to back
       - No blanking is needed. Each frame keeps its own configuration to its
         last pixel.

@@ -97,7 +97,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
         ``s_axil_bvalid`` and ``s_axil_rvalid`` low. Pixels keep flowing.
     * - both
-@@ -315,9 +315,9 @@
+@@ -325,9 +325,9 @@
       - bits 3:0 ``SHIFT_X``, bits 11:8 ``SHIFT_Y``, bits 19:16 ``SHIFT_Z``
     * - ``0x000C``
       - ``STATUS``
@@ -109,7 +109,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - ``0x0010``
       - ``CLIP``
       - read/write
-@@ -349,8 +349,8 @@
+@@ -359,8 +359,8 @@
       - ``0x00000000``
       - bits 11:0 coefficient 8, bits 19:16 node ``I``, bits 23:20 node ``J``, bits 27:24 node ``K``
  
@@ -120,14 +120,12 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  ``ENABLE`` = 0 passes every pixel through unchanged with the same latency. With
  ``ENABLE`` = 1 the pixel is corrected as the specification describes, and each
-@@ -407,8 +407,24 @@
- 
- ``STATUS.LANES`` reads the lane count of the build. ``CORE_RESET`` is 1 while the
- core domain is in reset. ``COMMIT_BUSY`` is 1 from the acceptance of a committing
--word until its write response is sent. ``REVISION`` reads 1, and 3 in release
--1.3 of ``ccm8k``.
-+word until its write response is sent. ``REVISION`` reads 1, 3 in release 1.3
-+of ``ccm8k`` and 4 in release 1.4.
+@@ -420,7 +420,23 @@
+ ``rst_n`` changes, in both directions. ``COMMIT_BUSY`` is 1 from the acceptance
+ of a committing word until its ``s_axil_bvalid`` rises. A control reset clears
+ ``COMMIT_BUSY``, and a commit that it cut off is still written. ``REVISION``
+-reads 1, and 3 in release 1.3 of ``ccm8k``.
++reads 1, 3 in release 1.3 of ``ccm8k`` and 4 in release 1.4.
 +
 +``CLIPPED`` exists from release 1.4 of ``ccm8k`` and reads 0 before. It is set
 +by every pixel of a frame with ``ENABLE`` = 1 that has at least one component
@@ -147,7 +145,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  White clip
  ~~~~~~~~~~
-@@ -491,6 +507,10 @@
+@@ -506,6 +522,10 @@
       - Not accepted until the core leaves reset. Other register writes are accepted.
     * - Read and write in the same cycle
       - Both are accepted. A read of the register being written returns the old value.
