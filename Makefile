@@ -38,6 +38,8 @@ include tools/revision.mk
 include tools/metal_trial.mk
 include tools/spare_ports.mk
 include tools/ccm8k_eco.mk
+include tools/withdrawn.mk
+include tools/valids_premise.mk
 
 # Check the reference model against hand-worked values
 model-test:
@@ -67,8 +69,8 @@ ci-prepare:
 CI_LANES := \
   "model-test unit signoff-ci eco-ci ccm5-ci nodes-y-case reuse-cases abstract-route abstract-route-closed \
    ccm8k-eco-ci ccm8k-eco-early" \
-  "synth layout equivalence early ccm-lp-ci ccm-lp-early settle-mark macro-counts" \
-  "ccm5-lp-ci ccm5-lp-early ccm8k-ci ccm8k-early ccm8k-rtl-checks" \
+  "synth layout equivalence early ccm-lp-ci ccm-lp-early settle-mark valids-premise macro-counts" \
+  "ccm5-lp-ci ccm5-lp-early ccm8k-ci ccm8k-early ccm8k-rtl-checks withdrawn-before" \
   "k8-datapath k8-ports" \
   "ccm8k-spare-ci ccm8k-spare-early ccm8k-spare-revision-synth ccm8k-spare-revision-read ccm8k-spare-port-structure \
    ccm8k-spare-ports"
@@ -79,16 +81,17 @@ ci:
 # Sign off release 1.0, the release 1.1 ECO built on it, the derivative ccm5, release 1.2 of both blocks, the
 # speed grade ccm8k, its release 1.3 and the release 1.4 ECO built on that, each with the project's own scripts
 # Four lanes run side by side, each level in a make of its own with one job: 1.0 and then the ECO built on its
-# database, ccm5 and then ccm5-lp, ccm-lp and then ccm8k, and release 1.3 of ccm8k with its spare, revision and
+# database, ccm5 and then ccm5-lp with the premise of the valids' multicycle and the withdrawn-transfer bench on the
+# copies before the valids' change, ccm-lp and then ccm8k, and release 1.3 of ccm8k with its spare, revision and
 # read path checks, the metal trial, the spare flop table, the chip timing trial and its port checks, followed by
-# release 1.4 on the 1.3 database. A lane goes on after a failed level, and the run fails if any does.
+# release 1.4 on the 1.3 database with its own chip timing trial. A lane goes on after a failed level, and the run fails if any does.
 SIGNOFF_LANES := base five nine spare
 signoff_lane_base := signoff-ccm eco-signoff
-signoff_lane_five := ccm5-signoff ccm5-lp-signoff
+signoff_lane_five := ccm5-signoff ccm5-lp-signoff valids-premise withdrawn-before
 signoff_lane_nine := ccm-lp-signoff ccm8k-signoff ccm8k-read-path
 signoff_lane_spare := ccm8k-spare-signoff ccm8k-spare-read-path ccm8k-spare-spares ccm8k-spare-revision-final \
   ccm8k-spare-metal-trial ccm8k-spare-spare-flops ccm8k-spare-chip-timing ccm8k-spare-port-structure ccm8k-spare-ports \
-  ccm8k-eco-signoff
+  ccm8k-eco-signoff ccm8k-eco-chip-timing
 
 signoff:
 	@mkdir -p $(BUILD)

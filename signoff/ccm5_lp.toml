@@ -32,7 +32,7 @@ built = "$build/layout/views/ccm5_ff.lib"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ccm_func.sdc", "constraints/ccm_settle.sdc"]
+sdc = ["constraints/ccm_func.sdc", "constraints/ccm_settle.sdc", "constraints/ccm_valids.sdc"]
 
 [[mode]]
 name = "shift"
@@ -65,6 +65,13 @@ top = "ccm_tb"
 files = ["$build/src/tests/tb/ccm_tb.sv"]
 defines = ["CCM_CASES=\"tests/cases/\""]
 plusargs = ["+test=nodes_y_14", "+test=commit_in_cell", "+test=narrow_cells", "+test=reset_in_read"]
+
+# Transfers withdrawn by a control reset between the edge that raises the readies and the handshake edge: a register
+# write, a COMMIT and a read, each of which must leave every register, node and response as it was
+[[extra_bench]]
+top = "ccm_withdrawn_tb"
+files = ["tests/withdrawn/ccm_withdrawn_tb.sv"]
+plusargs = ["+test=write", "+test=commit", "+test=read"]
 
 # Inputs that the register map does not use
 [[allow]]

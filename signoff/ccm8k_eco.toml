@@ -46,7 +46,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ccm_func.sdc", "constraints/ccm_handshake.sdc"]
+sdc = ["constraints/ccm_func.sdc", "constraints/ccm_handshake.sdc", "constraints/ccm_valids.sdc"]
 vars = { CCM_CORE_PERIOD_PS = "833", CCM_CONTROL_REFERENCE = "forwarded" }
 
 [[mode]]
@@ -90,6 +90,14 @@ top = "ccm_clipped_tb"
 files = ["tests/clipped/ccm_clipped_tb.sv"]
 plusargs = ["+period_ns=0.833"]
 
+# Transfers withdrawn by a control reset between the edge that raises the readies and the handshake edge: a register
+# write, a COMMIT, a read and a write of STATUS that would clear CLIPPED, each of which must leave every register,
+# node, flag and response as it was
+[[extra_bench]]
+top = "ccm_withdrawn_tb"
+files = ["tests/withdrawn/ccm_withdrawn_tb.sv"]
+plusargs = ["+test=write +period_ns=0.833", "+test=commit +period_ns=0.833", "+test=read +period_ns=0.833", "+test=status +period_ns=0.833"]
+
 # Inputs that the register map does not use
 [[allow]]
 what = "unread_input"
@@ -105,7 +113,7 @@ reason = "the two lowest address bits are ignored, and no register has a field i
 start = "$spare/layout/ccm_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "a metal-only change: 24 spare gates and 2 spare flops take STATUS.CLIPPED, and three revision bits move to their other tie cells"
+reason = "a metal-only change: 24 spare gates and 2 spare flops take STATUS.CLIPPED, 5 spare gates take the AXI4-Lite handshake terms, and three revision bits move to their other tie cells"
 
 # Targets of the metal change itself
 # No cell moves or changes size.
@@ -117,10 +125,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The 24 new nets of the spares' outputs, the 25 release 1.3 nets that gain a spare input (9 carry and keep nets of
-# the matrix, 4 valid and reset nets, 3 lowered nets of the clip, 5 nets of the write decode, 2 of the read path and
-# the two flops' QN nets), the 9 tie nets of the clusters used and the 3 revision nets make 61. The router also
-# moved 3 neighbours in the run that built the release, and 16 more leave room for another draw of neighbours.
+# The 29 new nets of the spares' outputs, 30 release 1.3 nets that gain a spare input or lose a load (the matrix,
+# clip, write decode and read path nets of CLIPPED, the three valids, and the QN nets of write_ready and read_ready
+# with write_ready itself), the 11 tie nets of the clusters used and the 3 revision nets make 73. In the run that
+# built the release the router rewired 71 of them and moved 3 neighbours, and 6 more leave room for another draw of
+# neighbours.
 [[goal]]
 figure = "nets_rerouted"
 max = 80

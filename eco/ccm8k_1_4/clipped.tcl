@@ -155,8 +155,11 @@ proc move_pin {inst_name pin net_name} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
   set net [eco_net $net_name]
-  $iterm disconnect
-  $iterm connect $net
+  set objects [expr {[$inst isDoNotTouch] ? [list $inst] : {}}]
+  with_touch $objects {
+    $iterm disconnect
+    $iterm connect $net
+  }
   dict set ::touched [$old getName] $old
   puts "pin $inst_name/$pin moved from [$old getName] to $net_name"
 }
@@ -210,6 +213,118 @@ take_spare spare_72_flop_1   {status_clipped} {D eco_clipped_status_next}
 take_spare spare_1_aoi22_0 {read data bit 10, low} {A1 eco_clipped_status A2 u_csr._0102_ B1 u_csr._0161_ B2 u_csr._0161_ Y eco_clipped_read_n}
 take_spare spare_1_inv_0   {read data bit 10} {A eco_clipped_read_n Y eco_clipped_read}
 move_pin u_csr._0630_ A2 eco_clipped_read
+
+# Act on a transfer only at its handshake
+# The port registers write_ready and read_ready raise the readies, and every action of a write or read took them
+# alone. Each action now takes write_ready & awvalid & wvalid, or read_ready & arvalid, so that a transfer whose
+# master drops its valids in reset does nothing. The busy terms of the start logic take the new terms too, which
+# changes no start, since a start needs the same valids. write_ready_before keeps write_ready itself.
+proc net_of {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+    stop_flow "pin $inst_name/$pin not found or open"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+# Find the net that a port's input buffer drives
+proc port_net {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    stop_flow "port $port not found"
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    stop_flow "port $port: expected one input buffer"
+  }
+  return [[output_pin [[lindex $loads 0] getInst]] getNet]
+}
+
+# Take the free spare of a kind nearest to a cell
+proc nearest_spare {kind inst_name} {
+  set block [ord::get_db_block]
+  lassign [[$block findInst $inst_name] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp "^spare_(\\d+)_${kind}_\\d+\$" $name -> cluster] || [dict exists $::used $name]} {
+      continue
+    }
+    set tie [$block findNet "spare_${cluster}_tie"]
+    set free 1
+    foreach iterm [$inst getITerms] {
+      if {([$iterm isInputSignal] && [$iterm getNet] ne $tie) || ([$iterm isOutputSignal] && [$iterm getNet] ne "NULL")} {
+        set free 0
+      }
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$free && ($best eq "" || $distance < $best_distance)} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    stop_flow "no free $kind spare left"
+  }
+  return $best
+}
+
+# Move every load of a net but the listed pins to another net
+proc move_loads {net_name to keep} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal] && $pin ni $keep} {
+      move_pin [[$iterm getInst] getName] [[$iterm getMTerm] getName] $to
+      incr moved
+    }
+  }
+  return $moved
+}
+
+set write_flop {u_csr.write_ready$_SDFF_PP0_}
+set write_before {u_csr.write_ready_before$_DFF_P_}
+set read_flop {u_csr.read_ready$_DFF_P_}
+set awvalid [[port_net s_axil_awvalid] getName]
+set wvalid [[port_net s_axil_wvalid] getName]
+set arvalid [[port_net s_axil_arvalid] getName]
+
+# Find write_ready: an inverter on the flop's QN drives it, and write_ready_before's D is on it
+set write_ready_n [[net_of $write_flop QN] getName]
+set write_ready [[net_of $write_before D] getName]
+set write_ready_driver ""
+foreach iterm [[net_of $write_before D] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set write_ready_driver [$iterm getInst]
+  }
+}
+if {$write_ready_driver eq "" || ![string match INV* [[$write_ready_driver getMaster] getName]] \
+  || [[[$write_ready_driver findITerm A] getNet] getName] ne $write_ready_n} {
+  stop_flow "write_ready_before's D is not write_ready inverted from $write_flop"
+}
+
+# Build write_ready & awvalid & wvalid, buffered for its loads, and move every load of write_ready onto it
+take_spare [nearest_spare nand2 $write_flop] {write offered, low} [list A $awvalid B $wvalid Y eco_write_offer_n]
+take_spare [nearest_spare nor2 $write_flop] {write handshake} [list A $write_ready_n B eco_write_offer_n Y eco_write_fire]
+take_spare [nearest_spare buf $write_flop] {write handshake, buffered} {A eco_write_fire Y eco_write_handshake}
+set moved [move_loads $write_ready eco_write_handshake [list "$write_before/D"]]
+puts "write handshake: $moved loads of $write_ready moved, $write_before/D kept"
+
+# Build read_ready & arvalid, low, and move every load of read_ready's QN onto it but the scan input
+set read_ready_n [[net_of $read_flop QN] getName]
+take_spare [nearest_spare inv $read_flop] {read_ready} [list A $read_ready_n Y eco_read_ready]
+take_spare [nearest_spare nand2 $read_flop] {read handshake, low} [list A eco_read_ready B $arvalid Y eco_read_handshake_n]
+set keep {}
+foreach iterm [[net_of $read_flop QN] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI" || [string match eco_* [[[output_pin [$iterm getInst]] getNet] getName]]} {
+    lappend keep "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+set moved [move_loads $read_ready_n eco_read_handshake_n $keep]
+puts "read handshake: $moved loads of $read_ready_n moved, kept [join $keep {, }]"
 
 # Stop on a new net without exactly one driver or without a load
 foreach name $created {

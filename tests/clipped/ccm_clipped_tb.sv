@@ -114,7 +114,7 @@ module ccm_clipped_tb;
   );
 
   // Edge numbers: edge_now is the last rising edge of clk, and a value driven in the low phase after it is
-  // taken by edge edge_now + 1
+  // taken by edge edge_now + 1, or by the next ctl_clk edge on AXI4-Lite
   longint edge_now = 0;
   longint control_edge_seen = -1;
   longint write_edge = -1;
@@ -157,13 +157,14 @@ module ccm_clipped_tb;
   end
 
   // Note what the next rising edge takes, in the middle of the low phase
+  // An AXI4-Lite handshake is at a ctl_clk edge, so the valids stay up through the clk edge between two of them.
   always @(negedge clk) begin
     #(period_ns / 4.0);
     if (s_axil_awvalid && s_axil_awready === 1'b1 && s_axil_wvalid && s_axil_wready === 1'b1) begin
-      write_edge = edge_now + 1;
+      write_edge = edge_now + (control_edge_seen == edge_now ? 2 : 1);
     end
     if (s_axil_arvalid && s_axil_arready === 1'b1) begin
-      read_edge = edge_now + 1;
+      read_edge = edge_now + (control_edge_seen == edge_now ? 2 : 1);
     end
     if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
       responses++;
