@@ -8,9 +8,10 @@ ifndef BENCH_RUNS
 $(error tools/ccm8k_eco.mk needs BENCH_RUNS: include it after tools/bench.mk)
 endif
 
-# The release's patches follow those of release 1.3
+# The release's patches follow those of release 1.3, and last the register port that acts on a transfer only while
+# its valids are high at the handshake edge
 CCM8K_ECO_OWN_PATCHES := eco/ccm8k_1_4/rtl.patch eco/ccm8k_1_4/model.patch eco/ccm8k_1_4/tests.patch \
-  eco/ccm8k_1_4/spec.patch
+  eco/ccm8k_1_4/spec.patch eco/ccm8k_1_4/valids.patch
 CCM8K_ECO_PATCHES := $(CCM8K_SPARE_PATCHES) $(CCM8K_ECO_OWN_PATCHES)
 CCM8K_ECO_BUILD := $(BUILD)/ccm8k-eco
 CCM8K_ECO_SRC := $(CCM8K_ECO_BUILD)/src
@@ -209,10 +210,12 @@ ccm8k-eco-model: $(CCM8K_ECO_LIST) $(CCM8K_ECO_BASE_LIST)
 	exit $$status
 
 # Synthesis of the patched copy with release 1.3's settings, into the release's own build folder
-# The revision wrapper stays a black box, as in release 1.3, and its tie cells are linked in after synthesis.
+# The revision wrapper stays a black box, as in release 1.3, and its tie cells are linked in after synthesis. The
+# valids' multicycle into clk registers follows the handshake registers' file.
+CCM8K_ECO_SETTINGS := $(CCM8K_SPARE_SETTINGS) FUNC_SDC_EXTRA="$(CCM8K_SPARE_SDC) constraints/ccm_valids.sdc"
 CCM8K_ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(CCM8K_ECO_BUILD) SYNTH_LIST=$(CCM8K_ECO_LIST) \
   CHECKS_LIST=$(CCM8K_ECO_LIST) SIGNOFF_CONFIG=signoff/ccm8k_eco.toml LAYOUT_OUTLINE="223.680 159.840" \
-  FUNC_SDC_EXTRA=$(LP_SDC) $(CCM8K_SPARE_SETTINGS)
+  $(CCM8K_ECO_SETTINGS)
 CCM8K_ECO_SYNTH := $(CCM8K_ECO_BUILD)/synth/ccm.v
 
 .PHONY: ccm8k-eco-synth
@@ -243,7 +246,7 @@ CCM8K_ECO_FINAL_DEF := $(CCM8K_ECO_LAYOUT)/ccm_final.def
 CCM8K_ECO_NETLIST := $(CCM8K_ECO_LAYOUT)/ccm_final.v
 CCM8K_ECO_GDS := $(CCM8K_ECO_LAYOUT)/ccm.gds
 CCM8K_ECO_ENV := BUILD=$(CCM8K_ECO_BUILD) LAYOUT_DIR=$(CCM8K_ECO_LAYOUT) ROUTE_THREADS=$(CCM8K_ECO_THREADS) \
-  FUNC_SDC_EXTRA=$(LP_SDC) $(CCM8K_SPARE_SETTINGS)
+  $(CCM8K_ECO_SETTINGS)
 
 $(CCM8K_ECO_BASE_FILES):
 	@echo "FAIL ccm8k-eco: $@ not found: build release 1.3 first (make ccm8k-spare-final)"; exit 1
@@ -398,6 +401,12 @@ ccm8k-eco-port-timing:
 	  --rtl rtl/ccm.sv --config signoff/ccm8k_eco.toml --sdc constraints/ccm_func.sdc --target ccm8k-eco-port-timing \
 	  --out doc/port_timing_ccm8k_eco.rst
 
+# Time the committed models in the chip timing trial at the grade's period, as for release 1.3
+.PHONY: ccm8k-eco-chip-timing
+ccm8k-eco-chip-timing:
+	$(MAKE) --no-print-directory chip-timing CHIP_TIMING_VIEWS=$(CCM8K_ECO_COMMITTED) CHIP_TIMING_CELL=ccm8k \
+	  CHIP_TIMING_PERIOD_PS=833 BUILD=$(CCM8K_ECO_BUILD)
+
 # Gather the GDS and every view of the set in one folder, with a list of the files and the run that made them
 ccm8k-eco-handoff: ccm8k-eco-abstract-check
 	rm -rf $(CCM8K_ECO_HANDOFF_DIR)
@@ -494,8 +503,9 @@ ccm8k-eco-revision: $(CCM8K_ECO_NETLIST) $(CCM8K_ECO_BASE_NETLIST) $(CCM8K_ECO_F
 	exit $$status
 
 # Run the project's own scripts on the release: M7 bands, cell counts, register fanout, the four-state reset run on
-# the RTL and the netlist, scan shift through every chain with release 1.3's chain table, the revision and the
-# gate-level runs of CLIPPED. Each writes its own PASS or FAIL; the step fails when any of them does.
+# the RTL and the netlist, scan shift through every chain with release 1.3's chain table, the revision, the gate-level
+# runs of CLIPPED and those of the withdrawn transfers. Each writes its own PASS or FAIL; the step fails when any of
+# them does.
 ccm8k-eco-checks: $(CCM8K_ECO_FINAL_DEF) $(CCM8K_ECO_NETLIST) $(CCM8K_ECO_LIST) $(CCM8K_SPARE_LAYOUT)/scan_chains.txt
 	@status=0; \
 	$(PYTHON) scripts/check_m7_bands.py --def $(CCM8K_ECO_FINAL_DEF) --lef $(TECH_LEF) --bands 8 || status=1; \
@@ -509,6 +519,7 @@ ccm8k-eco-checks: $(CCM8K_ECO_FINAL_DEF) $(CCM8K_ECO_NETLIST) $(CCM8K_ECO_LIST) 
 	  SCAN_CHAIN_FILE=$(CCM8K_SPARE_LAYOUT)/scan_chains.txt SCAN_NAME=final || status=1; \
 	$(MAKE) --no-print-directory ccm8k-eco-revision || status=1; \
 	$(MAKE) --no-print-directory ccm8k-eco-gates || status=1; \
+	$(MAKE) --no-print-directory ccm8k-eco-withdrawn-gates || status=1; \
 	exit $$status
 
 .PHONY: ccm8k-eco-signoff ccm8k-eco-spare-flops

@@ -1,10 +1,11 @@
 # Speed grade ccm8k: the retimed interpolators, corner order and matrix on the release 1.2 copy, held to release
 # 1.2 side by side, run in the unit benches and the locked testbench, and synthesized at the grade's period
 
-# Include after tools/lp.mk, whose release 1.2 patch list both copies start from, after tools/bench.mk, whose run
-# list the locked testbench takes, and after tools/unit.mk, whose benches run on the grade's units
-ifndef CCM_LP_PATCHES
-$(error tools/k8_datapath.mk needs CCM_LP_PATCHES: include it after tools/lp.mk)
+# Include after tools/lp.mk, whose list of the release 1.2 sources that the grade came from both copies start from,
+# after tools/bench.mk, whose run list the locked testbench takes, and after tools/unit.mk, whose benches run on the
+# grade's units
+ifndef CCM8K_BASE_PATCHES
+$(error tools/k8_datapath.mk needs CCM8K_BASE_PATCHES: include it after tools/lp.mk)
 endif
 ifndef BENCH_RUNS
 $(error tools/k8_datapath.mk needs BENCH_RUNS: include it after tools/bench.mk)
@@ -42,12 +43,12 @@ k8-datapath: k8-datapath-together k8-datapath-lint k8-datapath-compare k8-datapa
 
 # Copy the frozen sources with the release 1.2 patches, and again with the datapath patch after them
 # The script stops on any hunk that does not apply exactly.
-$(K8DP_DIR)/reference.done: scripts/eco_source.py $(CCM_LP_PATCHES) $(ECO_SOURCES)
-	$(PYTHON) scripts/eco_source.py --dest $(K8DP_REFERENCE) $(addprefix --patch ,$(CCM_LP_PATCHES))
+$(K8DP_DIR)/reference.done: scripts/eco_source.py $(CCM8K_BASE_PATCHES) $(ECO_SOURCES)
+	$(PYTHON) scripts/eco_source.py --dest $(K8DP_REFERENCE) $(addprefix --patch ,$(CCM8K_BASE_PATCHES))
 	touch $@
 
-$(K8DP_DIR)/grade.done: scripts/eco_source.py $(CCM_LP_PATCHES) $(K8DP_PATCH) $(ECO_SOURCES)
-	$(PYTHON) scripts/eco_source.py --dest $(K8DP_GRADE) $(addprefix --patch ,$(CCM_LP_PATCHES) $(K8DP_PATCH))
+$(K8DP_DIR)/grade.done: scripts/eco_source.py $(CCM8K_BASE_PATCHES) $(K8DP_PATCH) $(ECO_SOURCES)
+	$(PYTHON) scripts/eco_source.py --dest $(K8DP_GRADE) $(addprefix --patch ,$(CCM8K_BASE_PATCHES) $(K8DP_PATCH))
 	touch $@
 
 k8-datapath-source: $(K8DP_DIR)/reference.done $(K8DP_DIR)/grade.done
@@ -66,7 +67,7 @@ k8-datapath-patch:
 	@grep -c '^+++ ' $(K8DP_PATCH) | xargs printf 'k8 datapath: %s files in $(K8DP_PATCH)\n'
 
 # Apply the grade's patches in their order, the datapath patch with the port patch, and require both to apply
-K8DP_TOGETHER := $(CCM_LP_PATCHES) $(K8DP_PATCH) ccm8k/ports.patch
+K8DP_TOGETHER := $(CCM8K_BASE_PATCHES) $(K8DP_PATCH) ccm8k/ports.patch
 k8-datapath-together: $(K8DP_TOGETHER) $(K8DP_DIR)/grade.done
 	$(PYTHON) scripts/eco_source.py --dest $(K8DP_DIR)/together $(addprefix --patch ,$(K8DP_TOGETHER))
 	@cd $(K8DP_DIR) && for unit in $(K8DP_UNITS); do \

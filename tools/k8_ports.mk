@@ -1,10 +1,10 @@
 # Speed grade ccm8k: registered pixel and AXI4-Lite ports on the release 1.2 copy, held to release 1.2 side by
 # side, run in the locked testbench, and checked on a netlist synthesized at the grade's period
 
-# Include after tools/lp.mk, whose release 1.2 patch list both copies start from, and after tools/bench.mk, whose
-# run list the locked testbench takes
-ifndef CCM_LP_PATCHES
-$(error tools/k8_ports.mk needs CCM_LP_PATCHES: include it after tools/lp.mk)
+# Include after tools/lp.mk, whose list of the release 1.2 sources that the grade came from both copies start from,
+# and after tools/bench.mk, whose run list the locked testbench takes
+ifndef CCM8K_BASE_PATCHES
+$(error tools/k8_ports.mk needs CCM8K_BASE_PATCHES: include it after tools/lp.mk)
 endif
 ifndef BENCH_RUNS
 $(error tools/k8_ports.mk needs BENCH_RUNS: include it after tools/bench.mk)
@@ -33,12 +33,12 @@ k8-ports: k8-ports-source k8-ports-side k8-ports-side-broken k8-ports-bench k8-p
 
 # Copy the frozen sources with the release 1.2 patches, and again with the port patch after them
 # The script stops on any hunk that does not apply exactly.
-$(K8_PORTS_DIR)/base.done: scripts/eco_source.py $(CCM_LP_PATCHES) $(ECO_SOURCES)
-	$(PYTHON) scripts/eco_source.py --dest $(K8_PORTS_BASE) $(addprefix --patch ,$(CCM_LP_PATCHES))
+$(K8_PORTS_DIR)/base.done: scripts/eco_source.py $(CCM8K_BASE_PATCHES) $(ECO_SOURCES)
+	$(PYTHON) scripts/eco_source.py --dest $(K8_PORTS_BASE) $(addprefix --patch ,$(CCM8K_BASE_PATCHES))
 	touch $@
 
-$(K8_PORTS_DIR)/grade.done: scripts/eco_source.py $(CCM_LP_PATCHES) $(K8_PORTS_PATCH) $(ECO_SOURCES)
-	$(PYTHON) scripts/eco_source.py --dest $(K8_PORTS_GRADE) $(addprefix --patch ,$(CCM_LP_PATCHES) $(K8_PORTS_PATCH))
+$(K8_PORTS_DIR)/grade.done: scripts/eco_source.py $(CCM8K_BASE_PATCHES) $(K8_PORTS_PATCH) $(ECO_SOURCES)
+	$(PYTHON) scripts/eco_source.py --dest $(K8_PORTS_GRADE) $(addprefix --patch ,$(CCM8K_BASE_PATCHES) $(K8_PORTS_PATCH))
 	touch $@
 
 k8-ports-source: $(K8_PORTS_DIR)/base.done $(K8_PORTS_DIR)/grade.done

@@ -15,6 +15,19 @@ LP_MEASURES ?= lp/macro_gate.patch lp/lane_pairs.patch lp/read_reuse.patch lp/ax
 # The settle mark's multicycle, read after the functional constraints by every release 1.2 level
 LP_SDC := constraints/ccm_settle.sdc
 
+# The register port acts on a transfer only while its valids are high at the handshake edge, in both release 1.2
+# levels, after their specification's patch. The valids' multicycle into clk registers follows the settle mark's.
+LP_VALIDS_PATCH := lp/axi_valids.patch
+LP_VALIDS_SETTINGS := FUNC_SDC_EXTRA="$(LP_SDC) constraints/ccm_valids.sdc"
+
+# The register port's loads, shared out again after the valids' change: the read target is registered twice, one
+# copy for each half of the read data, and CLIP takes the view's reset copy in place of the port's (run record
+# "Transfers withdrawn by a control reset")
+LP_PORT_FANOUT_PATCH := lp/port_fanout.patch
+
+# The release 1.2 sources from which the speed grade ccm8k was derived, before the valids' change
+CCM8K_BASE_PATCHES := $(ECO_PATCHES) $(LP_MEASURES) lp/spec.patch
+
 # Define the targets of one release 1.2 level
 # 1: level, 2: variable prefix, 3: patches under the power set, 4: cell name, 5: die width and height,
 # 6: sign-off configuration, 7: committed views folder, 8: the predecessor's committed abstract,
@@ -156,8 +169,8 @@ define lp_views_session
 	@grep -h "^FLOW\|^wrote\|^dropped\|^obstructions" $($(1)_LAYOUT)/logs/views_$(2).log || true
 endef
 
-$(eval $(call lp_level,ccm-lp,CCM_LP,$(ECO_PATCHES),ccm,223.680 159.840,signoff/ccm_lp.toml,views/1.2,views/1.1/ccm.lef,lp/spec.patch))
-$(eval $(call lp_level,ccm5-lp,CCM5_LP,$(CCM5_PATCHES),ccm5,211.776 151.200,signoff/ccm5_lp.toml,views/1.2,views/ccm5/ccm5.lef,lp/spec_ccm5.patch))
+$(eval $(call lp_level,ccm-lp,CCM_LP,$(ECO_PATCHES),ccm,223.680 159.840,signoff/ccm_lp.toml,views/1.2,views/1.1/ccm.lef,lp/spec.patch $(LP_VALIDS_PATCH) $(LP_PORT_FANOUT_PATCH),$(LP_VALIDS_SETTINGS)))
+$(eval $(call lp_level,ccm5-lp,CCM5_LP,$(CCM5_PATCHES),ccm5,211.776 151.200,signoff/ccm5_lp.toml,views/1.2,views/ccm5/ccm5.lef,lp/spec_ccm5.patch $(LP_VALIDS_PATCH) $(LP_PORT_FANOUT_PATCH),$(LP_VALIDS_SETTINGS)))
 
 # Measure power over the streaming window alone, from the workload's own activity in that window
 # A configuration beside the output folder takes the level's own and adds the window, so that the level's own power
