@@ -70,8 +70,7 @@ def main():
             for layer in set(old) | set(new):
                 if old[layer] != new[layer]:
                     changed_layers[layer] += 1
-            if len(rerouted) <= 40:
-                print(f"  wiring changed: {name} on {', '.join(sorted(new))}")
+            print(f"  wiring changed: {name} on {', '.join(sorted(new))}")
         if changed_layers:
             print(f"  layers with changed wiring (nets): "
                   + ", ".join(f"{layer} {count}" for layer, count in sorted(changed_layers.items())), flush=True)
