@@ -32,7 +32,9 @@ Targets
        datapath benches, release 1.3's lock, design, testbench, mutants,
        coverage and early check with its revision cell check, ``STATUS``
        read and port checks, release 1.4's lock, design, testbench, mutants,
-       coverage and early check, and the abstract routing trials, in five lanes
+       coverage and early check, the premise of the valids' multicycle, the
+       withdrawn-transfer bench on the copies before the valids' change, and
+       the abstract routing trials, in five lanes
        side by side after one step that builds the shared copies and syntheses.
        A step that the sign-off command could not start (``Text file busy``)
        is run once more in full, and the summary names it. It ends with a
@@ -54,8 +56,10 @@ Targets
        ccm-lp-signoff``) and then the speed grade ``ccm8k`` (``make
        ccm8k-signoff``, ``make ccm8k-read-path``), and release 1.3 of
        ``ccm8k`` with its own checks, the metal trial, the chip timing trial
-       and the port checks, and then release 1.4 built on its database. From
-       one clean checkout it took 72 minutes (run ``signoff-12``).
+       and the port checks, and then release 1.4 built on its database with
+       its chip timing trial. The ``ccm5`` lane also runs ``make
+       valids-premise`` and ``make withdrawn-before``. From one clean checkout
+       it took 97 minutes (run ``signoff-13``).
    * - ``make views``, ``make gds``
      - The hand-off views (LEF, Liberty at SS and FF, SPEF, netlist, SDC of
        both modes) and the GDS, in ``build/layout/``.
@@ -134,6 +138,16 @@ Targets
        copies and on a faulty copy that must fail it, and its constraint file
        on the 1.2 syntheses and on the 1.1 synthesis, which has no mark and
        must stop.
+   * - ``make valids-premise``
+     - The premise of the write valids' multicycle into ``clk`` registers:
+       random traffic with withdrawn transfers, frames and resets on the
+       three copies that take a transfer only while its valids are high
+       (``ccm`` and ``ccm5`` 1.2, ``ccm8k`` 1.4), each checked at every ``clk``
+       edge that is not a control edge, and a faulty copy that must fail.
+   * - ``make withdrawn-before``
+     - The withdrawn-transfer bench on those three copies as they were
+       before the valids' change, where every run must fail with the bench's
+       own failure.
    * - ``make macro-counts``, ``make ccm-lp-macro-counts-final``, ``make ccm5-lp-macro-counts-final``
      - Each SRAM macro's clock pulses, reads and writes over the workload
        against the model's counts, on both 1.2 copies and three faulty copies,
@@ -202,15 +216,18 @@ Targets
        ``make ccm8k-eco-spare-flops``, ``make ccm8k-eco-ci ccm8k-eco-early``
      - Sign-off of release 1.4 with the project's own scripts: M7 bands,
        register fanout, reset runs, scan shift, the ``STATUS`` read and
-       revision cells, the gate-level ``CLIPPED`` runs, and the undecided
-       spare flops held to scan paths, each with its failing copy; and its CI
-       checks.
+       revision cells, the gate-level ``CLIPPED`` runs and withdrawn-transfer
+       runs (``make ccm8k-eco-withdrawn-gates``), and the undecided spare flops
+       held to scan paths, each with its failing copy; and its CI checks.
+       ``make ccm8k-eco-chip-timing`` runs the chip timing trial on its
+       committed models.
    * - ``make chip-timing``
      - Times a block's models in a test top with AXI4-Lite registers on
        ``ctl_clk_out``, with and without the two-cycle exception
        (``CHIP_TIMING_VIEWS=views/ccm5 CHIP_TIMING_CELL=ccm5`` for ``ccm5``,
        and with ``CHIP_TIMING_PERIOD_PS=833`` for ``ccm8k``, with
-       ``CHIP_TIMING_VIEWS=views/ccm8k_1_3`` for its release 1.3).
+       ``CHIP_TIMING_VIEWS=views/ccm8k_1_3`` or ``views/ccm8k_1_4`` for its
+       releases 1.3 and 1.4).
    * - ``make mutant-proof mutant-pulse``
      - The equivalence check and the reset pulse sweep of the release 1.1
        mutant survivor. ``mutant-proof`` fails, since no setting is proved.

@@ -592,11 +592,14 @@ gating" and "Clocks and resets", describe the gating.
 Function, registers and ``STATUS`` (``LANES``, ``REVISION`` 1) are those of
 release 1.1 and ``ccm5``, so firmware cannot tell a 1.2 block from its
 predecessor by ``STATUS`` (section "STATUS in each release"). The constraint
-files are the same. The AXI4-Lite ready and valid outputs differ in one case:
-they are now low while both resets are asserted, and from power-up until the
-control registers have taken their reset after the release. In release 1.1 they
-showed whatever the control registers held then, and a transfer offered at the
-release could be taken and dropped.
+files are the same, with one more file for the AXI4-Lite valids. The AXI4-Lite
+ports differ in two cases. The ready and valid outputs are now low while both
+resets are asserted, and from power-up until the control registers have taken
+their reset after the release. In release 1.1 they showed whatever the control
+registers held then, and a transfer offered at the release could be taken and
+dropped. A transfer is also taken only while its valids are high at the
+handshake edge, where release 1.1 acted on one that the master withdrew in
+reset (section "Resets and start-up").
 
 ``make ccm-lp-handoff`` and ``make ccm5-lp-handoff`` build the sets in
 ``build/handoff-ccm-lp/`` and ``build/handoff-ccm5-lp/``, under the cell names
@@ -622,8 +625,8 @@ release could be taken and dropped.
      - New arcs of the new layout (tables below).
      - Time the chip again, with the two-cycle exception of section "Clocks".
    * - Netlist
-     - A new synthesis and layout: 42,639 cells after synthesis for ``ccm``
-       and 30,304 for ``ccm5``.
+     - A new synthesis and layout: 42,654 cells after synthesis for ``ccm``
+       and 30,279 for ``ccm5``.
      - Rerun gate-level simulation and the chip's equivalence.
    * - SPEF SS and FF
      - New extraction.
@@ -636,47 +639,24 @@ release could be taken and dropped.
      - Take the new table into the tester program.
    * - SDC
      - The same constraint files, which now also give the settle mark's paths
-       to the AXI4-Lite handshake outputs a multicycle of 2. The mark exists
-       only in release 1.2 netlists.
+       to the AXI4-Lite handshake outputs a multicycle of 2, and the paths from
+       ``s_axil_awvalid`` and ``s_axil_wvalid`` into ``clk`` registers a
+       multicycle of 2. The mark exists only in release 1.2 netlists.
      - None.
 
-The chip balances its tree to the block's mean ``clk`` insertion, which moved,
-and the ``ctl_clk_out`` arc moved with it. Both come from the sign-off runs of
-the release 1.2 layouts and of their predecessors, in parentheses:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``ccm`` 1.2 (1.1)
-     - ``ccm5`` 1.2 (``ccm5``)
-   * - Mean clock arrival at the ``clk`` port registers, SS
-     - 260.4 ps (287.9 ps)
-     - 253.6 ps (253.6 ps)
-   * - Mean clock arrival at the ``clk`` port registers, FF
-     - 154.3 ps (166.3 ps)
-     - 143.9 ps (144.3 ps)
-   * - Mean clock arrival at the ``ctl_clk`` port registers, SS and FF
-     - 254.0 ps and 141.3 ps (282.9 ps and 162.3 ps)
-     - 245.7 ps and 138.6 ps (251.8 ps and 141.5 ps)
-   * - ``ctl_clk_out`` delay from ``clk``, shortest and longest at SS
-     - 297.4 ps, 333.3 ps (314.5 ps, 348.3 ps)
-     - 290.3 ps, 321.2 ps (304.8 ps, 336.4 ps)
-   * - ``ctl_clk_out`` delay from ``clk``, shortest and longest at FF
-     - 169.5 ps, 181.4 ps (187.8 ps, 205.1 ps)
-     - 167.9 ps, 182.9 ps (172.1 ps, 184.3 ps)
-   * - AXI4-Lite outputs, shortest delay at SS and FF
-     - 350.9 ps and 197.4 ps (358.4 ps and 209.3 ps)
-     - 320.4 ps and 183.1 ps (340.3 ps and 192.5 ps)
+The chip balances its tree to the block's mean ``clk`` insertion, which moved
+with each new layout, and the ``ctl_clk_out`` arc moved with it. Take both from
+the port timing tables at the end of this section, which are generated from
+the committed 1.2 models.
 
 The AXI4-Lite outputs still change before ``ctl_clk_out`` reaches the master's
 registers, so their hold at the master needs the delay of section "Clocks".
 The chip timing trial, run again with the 1.2 models and four
-``HB4xp67_ASAP7_75t_L`` buffers on each output path, left +128.8 ps at SS and
-+66.6 ps at FF for ``ccm`` (1.1: +120.0 and +58.4 ps) and +49.5 and +24.1 ps
+``HB4xp67_ASAP7_75t_L`` buffers on each output path, left +130.7 ps at SS and
++66.6 ps at FF for ``ccm`` (1.1: +120.0 and +58.4 ps) and +121.9 and +61.9 ps
 for ``ccm5`` (+54.7 and +30.1 ps), and met setup with the exception in both
-directions at both corners (run record "Chip timing trial", section "Release
-1.2"). Repair hold on these paths again with the new models.
+directions at both corners (run record "Transfers withdrawn by a control
+reset"). Repair hold on these paths again with the new models.
 
 The chains were stitched again. A full load takes 661 cycles for ``ccm`` (672
 in 1.1) and 486 for ``ccm5`` (485). Each chain inverts its data when it holds
@@ -693,8 +673,8 @@ an odd number of flops:
    * - ``ccm`` 1.2
      - 0
      - ``ctl_clk``
-     - 257
-     - inverted
+     - 264
+     - not inverted
    * - ``ccm`` 1.2
      - 1, 4, 8, 12
      - ``clk``
@@ -708,8 +688,8 @@ an odd number of flops:
    * - ``ccm5`` 1.2
      - 0
      - ``ctl_clk``
-     - 257
-     - inverted
+     - 264
+     - not inverted
    * - ``ccm5`` 1.2
      - 1, 2, 3, 5, 6, 7, 9, 10, 11, 13, 14
      - ``clk``
@@ -1026,12 +1006,14 @@ Release 1.4 of ``ccm8k`` adds ``STATUS.CLIPPED`` (bit 10), so that tuning
 firmware can tell that a frame was corrected with a matrix or a white level
 that saturates without reading its pixels, and ``STATUS.REVISION`` reads 4. The
 interface document of the release, section "Registers", gives the flag's set,
-clear and reset, and the edge at which a pixel counts. Everything else at the
-ports is that of release 1.3, and so are the outline, pins, placement, clock
-tree and abstract: the change was made on the routed 1.3 database in the metal
-and via layers alone, with every cell where it was. The hand-off cell is again
-``ccm8k``. The figures below come from run ``ccm8k-eco-1`` and sign-off run
-``signoff-12``.
+clear and reset, and the edge at which a pixel counts. The release also takes
+an AXI4-Lite transfer only while its valids are high at the handshake edge
+(section "Resets and start-up"). Everything else at the ports is that of
+release 1.3, and so are the outline, pins, placement, clock tree and abstract:
+the change was made on the routed 1.3 database in the metal and via layers
+alone, with every cell where it was. The hand-off cell is again ``ccm8k``. The
+figures below come from run ``ccm8k-eco-valids-1`` and sign-off run
+``signoff-13``.
 
 ``STATUS`` reads as follows (section "STATUS in each release"):
 
@@ -1052,13 +1034,15 @@ and via layers alone, with every cell where it was. The hand-off cell is again
 Spares used
 ~~~~~~~~~~~
 
-The change takes 26 of the 1,488 spare cells, in nine clusters. Two spare flops
-of cluster 72 hold the sticky flag (``spare_72_flop_1``) and the matrix's
+The change takes 31 of the 1,488 spare cells, in eleven clusters. Two spare
+flops of cluster 72 hold the sticky flag (``spare_72_flop_1``) and the matrix's
 registered clamp term (``spare_72_flop_0``), each on the ungated ``clk`` tree
 and still in its scan chain, so the chain table of release 1.3 stands. The
 gates form the clamp and clip terms at the matrix and queue, the clear from the
-registered ``STATUS`` write, and bit 10 of the read data. Revision bits 0 and 1
-moved to their low tie cells and bit 2 to its high cell.
+registered ``STATUS`` write, and bit 10 of the read data. Five more gates near
+the port registers form the write and read handshake terms (the ready register
+ANDed with its valids), which every action of a transfer now takes. Revision
+bits 0 and 1 moved to their low tie cells and bit 2 to its high cell.
 
 .. list-table::
    :header-rows: 1
@@ -1068,7 +1052,7 @@ moved to their low tie cells and bit 2 to its high cell.
      - Free spares within 15 um
    * - 72
      - both flops, NOR2, NAND2, AOI22, OAI22, INV
-     - 16
+     - 14
    * - 8
      - two NAND2, AOI22, INV
      - 43
@@ -1088,15 +1072,22 @@ moved to their low tie cells and bit 2 to its high cell.
      - NAND2, AOI22, INV
      - 37
    * - 121
-     - two NAND2, NOR2
-     - 26
+     - two NAND2, two NOR2, BUFx4 on the write handshake term's 13 loads
+     - 25
    * - 122
      - INV
      - 40
+   * - 68
+     - NAND2 of the write valids
+     - 6
+   * - 117
+     - INV, NAND2 of the read handshake term
+     - 55
 
-The other 1,462 spares stay as release 1.3 left them, on their tie nets. A
+The other 1,457 spares stay as release 1.3 left them, on their tie nets. A
 later metal fix near the matrix's last stage should take its cells from
-clusters 8, 79 and 122 rather than 59 and 72.
+clusters 8, 79 and 122 rather than 59 and 72, and one near the register port
+from clusters 117 and 122 rather than 68.
 
 Views
 ~~~~~
@@ -1110,8 +1101,14 @@ as those of release 1.3 were: extraction of the whole layout, then one session
 for each corner, each with only its own corner's libraries loaded and the
 functional constraints without input drivers. The abstract equals that of
 release 1.3 below its header line, so a chip floorplan made for 1.3 takes 1.4
-unchanged. The port timing moved by at most 0.5 ps from that of 1.3, and the
-chip timing trial was not run again with the 1.4 models. Read the constraints
+unchanged. The port timing is that of 1.3 within 0.5 ps except at the
+AXI4-Lite inputs, whose worst setup at SS grew from -21.3 to 195.3 ps, since the
+write valids now reach the white level's frame view. With these models the chip
+timing trial misses input setup at SS by 151.8 ps on ``s_axil_awvalid`` (run
+record "Transfers withdrawn by a control reset"), while the block meets the
+specification's 1.1 ns from ``ctl_clk_out`` on that path by +19.1 ps. Time the
+AXI4-Lite inputs with your own fabric's delays before you take release 1.4.
+Read the constraints
 from the committed files. Apart from the header line they differ from those of
 release 1.3 only in the register whose clock pin the pixel port budgets refer
 to, the one nearest the mean ``clk`` arrival, which the constraints pick again
@@ -1648,6 +1645,20 @@ reset can be used alone.
 A transfer that you offer in the first cycle after a reset ends waits for its
 ready, except after a joint reset from power-up in releases 1.0, 1.1 and
 ``ccm5``, which need the power-up wait of section "STATUS in each release".
+
+A transfer takes place only at an edge where its valid and ready are both high.
+If the fabric master shares ``ctl_rst_n`` and drops its valids when the reset
+is asserted, while the block's readies are still high, nothing is transferred:
+no register, staging word or grid node changes, no commit starts and no
+response rises. Release 1.2 of ``ccm`` and ``ccm5`` and release 1.4 of
+``ccm8k`` behave so. Releases 1.0, 1.1 and ``ccm5``, and releases 1.2 and 1.3
+of ``ccm8k``, act on such a withdrawn transfer as if it had been accepted. A
+withdrawn write sets its register until the control reset reaches it, so a
+frame that starts in those cycles can run with a value that was never written,
+a withdrawn ``COMMIT`` writes its node for good, and a withdrawn read raises
+``s_axil_rvalid`` during the reset. With those releases, keep the master out of
+reset for 12 ``clk`` cycles after ``ctl_rst_n`` falls, by which time the
+block's readies are low.
 Resets never change the grid, and its contents are unknown after power-up, so
 firmware must write every node that a frame can address before it sets
 ``ENABLE``.

@@ -257,6 +257,47 @@ levels in that clone (runs ``release-4`` and ``release-5``). After the release
 with the same figures (runs ``ccm-lp-signoff-2`` and ``ccm5-lp-signoff-2``, run
 record "Release 1.2 corrections").
 
+Both blocks of release 1.2 were laid out once more when the register port was
+changed to take an AXI4-Lite transfer only while its valids are high at the
+handshake edge (``lp/axi_valids.patch``), so that a transfer that a master
+withdraws in ``ctl_rst_n`` does nothing. The new layouts also needed the port's
+loads shared out again (``lp/port_fanout.patch``), and both take the valids'
+multicycle file. The run record "Transfers withdrawn by a control reset" gives
+the change and its runs. From run ``signoff-13``, against the first release 1.2
+layouts in run ``signoff-12``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ccm`` 1.2, ``signoff-13`` (``signoff-12``)
+     - ``ccm5`` 1.2, ``signoff-13`` (``signoff-12``)
+   * - Setup at SS, hold at FF and SS
+     - +45.1, +10.0, +30.1 ps (+23.7, +10.3, +30.4 ps)
+     - +33.0, +10.1, +24.7 ps (+22.0, +10.0, +26.2 ps)
+   * - Power on the workload at TT
+     - 37.3 mW (37.5 mW)
+     - 35.5 mW (35.5 mW)
+   * - Cells after synthesis
+     - 42,654 (42,639)
+     - 30,279 (30,304)
+   * - Standard-cell area in the final layout
+     - 7,785 um2 (8,047 um2)
+     - 5,667 um2 (5,758 um2)
+   * - Static IR drop, VDD and VSS
+     - 0.70%, 1.07% (0.56%, 0.65%)
+     - 0.46%, 0.52% (0.36%, 0.58%)
+   * - SLVT share in the final netlist
+     - 9.5% (10.3%)
+     - 10.8% (8.9%)
+   * - Wire length
+     - 343,920 um (352,706 um)
+     - 277,734 um (281,736 um)
+
+Both levels gave ``SIGNOFF PASS`` in run ``signoff-13``, a ``make signoff``
+from one clean checkout of commit 366ff19, with the withdrawn-transfer bench
+among their extra benches and no register over 32 loads.
+
 Speed grade ccm8k
 -----------------
 
@@ -422,10 +463,11 @@ Release 1.4 of ccm8k
 
 Release 1.4 of ``ccm8k`` adds ``STATUS.CLIPPED``, set by every pixel of an
 enabled frame with a component clamped by the matrix or lowered by the white
-clip, and ``STATUS.REVISION`` reads 4. It is the first change made in the metal
-and via layers alone: the script ``eco/ccm8k_1_4/clipped.tcl`` wires 26 spare
-cells of release 1.3 into the function and moves three revision bits, on the
-routed 1.3 database, with no cell added, moved or resized. The 1.3 sources and
+clip, and ``STATUS.REVISION`` reads 4, and it takes an AXI4-Lite transfer only
+while its valids are high at the handshake edge. It is the first change made in
+the metal and via layers alone: the script ``eco/ccm8k_1_4/clipped.tcl`` wires
+31 spare cells of release 1.3 into the function and moves three revision bits,
+on the routed 1.3 database, with no cell added, moved or resized. The 1.3 sources and
 scripts stay as they are, and the release's RTL, model, specification and test
 changes are patches in ``eco/ccm8k_1_4/``. The sign-off level ``ccm8k-eco``
 holds the layout to that of 1.3 in ports, pins, pin order, outline, placement,
@@ -436,12 +478,12 @@ notes, section "Release 1.4 of ccm8k", list the spares that it used.
 
 .. figure:: img/ccm8k_eco_routed.png
    :width: 380
-   :alt: Routed release 1.4 of ccm8k: the 64 nets whose wiring the change altered drawn in magenta near the south edge, between the matrix, the output queue and the control registers
+   :alt: Routed release 1.4 of ccm8k: the 76 nets whose wiring the change altered drawn in magenta near the south edge, between the matrix, the output queue, the control registers and the AXI4-Lite pins
 
-   Release 1.4 of ``ccm8k`` in run ``ccm8k-eco-1``, with the nets whose wiring
-   the change altered.
+   Release 1.4 of ``ccm8k`` in run ``ccm8k-eco-valids-1``, with the nets whose
+   wiring the change altered.
 
-Against release 1.3, from the sign-off runs ``signoff-12`` and ``signoff-11``:
+Against release 1.3, from the sign-off runs ``signoff-13`` and ``signoff-12``:
 
 .. list-table::
    :header-rows: 1
@@ -450,10 +492,10 @@ Against release 1.3, from the sign-off runs ``signoff-12`` and ``signoff-11``:
      - Release 1.4
      - Release 1.3
    * - Setup at SS, hold at FF and SS
-     - +42.9, +9.8, +32.5 ps
+     - +19.1, +9.8, +32.5 ps
      - +43.3, +9.8, +32.5 ps
    * - Cells after synthesis
-     - 44,210
+     - 44,195
      - 44,190
    * - Standard cells and their area in the final layout
      - 53,548, 8,426 um2
@@ -462,7 +504,7 @@ Against release 1.3, from the sign-off runs ``signoff-12`` and ``signoff-11``:
      - 3, 3 (revision tie cells whose outputs changed), 0, 0
      - not applicable
    * - Nets rerouted, goal at most 80
-     - 64
+     - 76
      - not applicable
    * - Power on the workload at TT
      - 41.3 mW
@@ -471,25 +513,37 @@ Against release 1.3, from the sign-off runs ``signoff-12`` and ``signoff-11``:
      - 0.80%, 0.67%
      - 0.80%, 0.67%
    * - Wire length
-     - 357,728 um
+     - 357,762 um
      - 357,310 um
 
-In run ``signoff-12`` the release gave ``SIGNOFF OPEN`` on the equivalence of
+The setup figure is that of the write valids' path to the matrix's white level,
+which the release 1.3 layout never timed from the pin. In run ``signoff-13`` the
+release gave ``SIGNOFF OPEN`` on the equivalence of
 the final netlist with the patched synthesis alone. Every output, macro input,
 clock, reset and register is proved, the two spare flops in use among them,
 but for 12 unused ``ctl_clk`` spare flops that the check leaves undecided, as
 it does on release 1.3. Each of them reaches only scan inputs, which
-``make ccm8k-eco-spare-flops`` checks in its place. At the release bars (run
-``release-9``) the level fails on that item alone, with the record passing.
+``make ccm8k-eco-spare-flops`` checks in its place. The chip timing trial of
+its models misses input setup at SS by 151.8 ps on ``s_axil_awvalid``, which is
+pending too. The release bars were last run before the valids' change (run
+``release-9``), where the level failed on the equivalence item alone.
 
 Open points
 -----------
 
-Two items are on the pending list, one for each of releases 1.3 and 1.4 of
-``ccm8k``: sign-off's equivalence of the final netlist with its synthesis
+Three items are on the pending list. For each of releases 1.3 and 1.4 of
+``ccm8k``, sign-off's equivalence of the final netlist with its synthesis
 leaves unused ``ctl_clk`` spare flops undecided (sections "Release 1.3 of
-ccm8k" and "Release 1.4 of ccm8k"). The following rest on estimates or stay
-open.
+ccm8k" and "Release 1.4 of ccm8k"). With the release 1.4 models the chip timing
+trial misses input setup at SS by 151.8 ps on ``s_axil_awvalid`` (run record
+"Transfers withdrawn by a control reset"). The following rest on estimates or
+stay open.
+
+- Releases 1.0, 1.1 and ``ccm5``, and releases 1.2 and 1.3 of ``ccm8k``, act
+  on an AXI4-Lite transfer that the master withdraws in ``ctl_rst_n`` between
+  the rise of the readies and the handshake edge. They are not rebuilt.
+  Release 1.2 of ``ccm`` and ``ccm5`` and release 1.4 of ``ccm8k`` mend it
+  (integration notes, section "Resets and start-up").
 
 - The SRAM has only a typical timing view and no layout in the kit. Every SRAM
   timing, power and drop figure is an estimate, and DRC and LVS see the macro
@@ -525,7 +579,8 @@ open.
   must add hold delay on the AXI4-Lite outputs at its own registers, and that
   the generated clock must take the chip's ``clk`` as its source (integration
   notes, "Clocks"). The trial had no placement or wires at the chip. With the
-  ``ccm8k`` models the output setup in the trial is +4.0 ps at SS.
+  ``ccm8k`` models the output setup in the trial is +4.0 ps at SS, and with
+  the release 1.4 models its input setup misses by 151.8 ps at SS (above).
 - Only scan shift is constrained and simulated. Capture has no constraints and
   no patterns.
 - The pin openings and bands of the 1.1 and ``ccm5`` abstracts were routed

@@ -95,3 +95,15 @@ ccm8k-eco-signoff-3,2026-12-23 12:33,make ccm8k-eco-signoff (work tree; run ccm8
 signoff-12,2026-12-23 12:57,make signoff SIGNOFF_ARGS=--record (one clean clone of 50dd91b; empty HOME; no update during the run),releases 1.0 1.1 1.2 1.3 and 1.4 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of eight levels (six SIGNOFF PASS with figures unchanged; ccm8k-spare and ccm8k-eco SIGNOFF OPEN each on its pending equivalence item alone; every own script passed; 72 min),42640 / 42473 / 30028 / 30304 / 42639 / 44139 / 44190 / 44210,7713 / 7746 / 5708 / 5758 / 8047 / 8223 / 8426 / 8426,33.8 / 33.8 / 46.1 / 22.0 / 23.7 / 42.4 / 43.3 / 42.9,0.0,10.1 / 10.1 / 10.2 / 10.0 / 10.3 / 10.2 / 9.8 / 9.8,0,0 outside stock classes,ccm8k_eco.rst
 release-9,2026-12-23 15:01,signoff run signoff/ccm8k_eco.toml --release -j 4 (in the clone of signoff-12),ccm8k release 1.4 (STATUS.CLIPPED),9,release bars (SIGNOFF FAIL on the pending equivalence item alone; 30 passed with the record; 20 min),44210,8426,42.9,0.0,9.8,0,0 outside stock classes,ccm8k_eco.rst
 ci-10,2026-12-23 15:27,bash .ci/run (clean clone of 4ae26d4; empty HOME),eight levels,9 and 5,33 CI steps in five lanes (33 passed; no step run twice; 14 min 14 s),,,,,,,,ccm8k_eco.rst
+ccm-lp-valids-1,2026-12-23 23:40,make ccm-lp-final (work tree),ccm 1.2 with lp/axi_valids.patch,9,routed and final timing (setup and hold met; register fanout failed: u_csr.read_target[8] 47 and three more bits over 32),42625,,33.2,0.0,10.0,0,0,withdrawn.rst
+ccm5-lp-valids-1,2026-12-23 23:45,make ccm5-lp-final (work tree),ccm5 1.2 with lp/axi_valids.patch,5,routed and final timing (setup and hold met; register fanout failed: u_csr.read_target[8] 34),30212,,49.5,0.0,10.1,0,0,withdrawn.rst
+ccm8k-eco-valids-1,2026-12-23 23:48,make ccm8k-eco-final (work tree; on ccm8k-spare of the same tree),ccm8k release 1.4 with eco/ccm8k_1_4/valids.patch and its metal section,9,metal-only change routed and timed (31 spares; nets rerouted 74 by the script and 76 by sign-off; 0 DRC),44195,8426,19.1,0.0,9.8,,0,withdrawn.rst
+ccm-lp-valids-signoff-1,2026-12-24 00:13,make ccm-lp-signoff (work tree; run ccm-lp-valids-1),ccm 1.2 with lp/axi_valids.patch,9,full sign-off and own scripts (SIGNOFF FAIL on the record alone; register fanout failed),42625,7883,33.2,0.0,10.0,0,0 outside stock classes,withdrawn.rst
+ccm5-lp-valids-signoff-1,2026-12-24 00:13,make ccm5-lp-signoff (work tree; run ccm5-lp-valids-1),ccm5 1.2 with lp/axi_valids.patch,5,full sign-off and own scripts (SIGNOFF FAIL on the record alone; register fanout failed),30212,5693,49.5,0.0,10.1,0,0 outside stock classes,withdrawn.rst
+ccm8k-eco-valids-signoff-1,2026-12-24 00:13,make ccm8k-eco-signoff (work tree; run ccm8k-eco-valids-1),ccm8k release 1.4 with the valids change,9,full sign-off and own scripts (SIGNOFF FAIL on coverage and mutants through the CLIPPED bench and on the record; equiv open as before; every own script passed),44195,8426,19.1,0.0,9.8,0,0 outside stock classes,withdrawn.rst
+ccm8k-eco-valids-cm-1,2026-12-24 00:58,signoff run signoff/ccm8k_eco.toml --only coverage mutants (work tree; CLIPPED bench mended),ccm8k release 1.4 with the valids change,9,coverage and mutants (both passed: 29 of 30 and 19 of 20),44195,,,,,,,withdrawn.rst
+ccm-lp-valids-2,2026-12-24 00:53,make ccm-lp-final (work tree),ccm 1.2 with the valids change and the read target registered twice,9,routed and final timing (register fanout failed: control_reset[6] 38),,,12.6,0.0,10.4,0,0,withdrawn.rst
+ccm-lp-valids-3,2026-12-24 01:00,make ccm-lp-final ccm-lp-fanout (work tree),ccm 1.2 with lp/axi_valids.patch and lp/port_fanout.patch,9,routed and final timing (register fanout passed),42654,,45.1,0.0,10.0,0,0,withdrawn.rst
+ccm5-lp-valids-3,2026-12-24 01:06,make ccm5-lp-final ccm5-lp-fanout (work tree),ccm5 1.2 with lp/axi_valids.patch and lp/port_fanout.patch,5,routed and final timing (register fanout passed),30279,,33.0,0.0,10.1,0,0,withdrawn.rst
+chip-timing-valids-1,2026-12-24 01:14,make chip-timing on views/1.2 (ccm and ccm5) and views/ccm8k_1_4 at 833 ps,the committed 1.2 and 1.4 models,9 and 5,chip timing trial (1.2 both passed; 1.4 failed input setup at SS by 151.8 ps on s_axil_awvalid),,,,,,,,withdrawn.rst
+signoff-13,2026-12-24 01:15,make signoff SIGNOFF_ARGS=--record (one clean clone of 366ff19; empty HOME; no update during the run),releases 1.0 1.1 1.2 1.3 and 1.4 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of eight levels (six SIGNOFF PASS with ccm-lp and ccm5-lp on new layouts; ccm8k-spare and ccm8k-eco SIGNOFF OPEN each on its pending equivalence item; every own script passed but the 1.4 chip timing trial on its pending row; 97 min),42640 / 42473 / 30028 / 30279 / 42654 / 44139 / 44190 / 44195,7713 / 7746 / 5708 / 5667 / 7785 / 8223 / 8426 / 8426,33.8 / 33.8 / 46.1 / 33.0 / 45.1 / 42.4 / 43.3 / 19.1,0.0,10.1 / 10.1 / 10.2 / 10.1 / 10.0 / 10.2 / 9.8 / 9.8,0,0 outside stock classes,withdrawn.rst

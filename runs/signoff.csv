@@ -40,20 +40,20 @@ ccm-lp,bench_latency_cycles,17
 ccm-lp,bench_rate_pct,100
 ccm-lp,bench_stream_begin_ns,5174.5
 ccm-lp,bench_stream_end_ns,9269.5
-ccm-lp,cell_area_um2,8046.64
+ccm-lp,cell_area_um2,7785.15
 ccm-lp,core_area_um2,34113
 ccm-lp,die_area_um2,35753
-ccm-lp,excepted_endpoints,18
-ccm-lp,exceptions,7
-ccm-lp,hold_slack_ns,0.010273
+ccm-lp,excepted_endpoints,122
+ccm-lp,exceptions,9
+ccm-lp,hold_slack_ns,0.01001
 ccm-lp,max_delays_ns,1
 ccm-lp,multicycles,3
 ccm-lp,period_ns,1
-ccm-lp,power_mw,37.5143
-ccm-lp,setup_slack_ns,0.023737
-ccm-lp,synth_cells,42639
-ccm-lp,timed_endpoints,41322
-ccm-lp,wire_length_um,352706
+ccm-lp,power_mw,37.2808
+ccm-lp,setup_slack_ns,0.045122
+ccm-lp,synth_cells,42654
+ccm-lp,timed_endpoints,41350
+ccm-lp,wire_length_um,343920
 ccm5,bench_cycles,13408
 ccm5,bench_latency_cycles,18
 ccm5,bench_rate_pct,100
@@ -77,20 +77,20 @@ ccm5-lp,bench_latency_cycles,18
 ccm5-lp,bench_rate_pct,100
 ccm5-lp,bench_stream_begin_ns,5174.5
 ccm5-lp,bench_stream_end_ns,13364.5
-ccm5-lp,cell_area_um2,5758.21
+ccm5-lp,cell_area_um2,5667.42
 ccm5-lp,core_area_um2,30465
 ccm5-lp,die_area_um2,32020.5
-ccm5-lp,excepted_endpoints,18
-ccm5-lp,exceptions,7
-ccm5-lp,hold_slack_ns,0.010041
+ccm5-lp,excepted_endpoints,122
+ccm5-lp,exceptions,9
+ccm5-lp,hold_slack_ns,0.010132
 ccm5-lp,max_delays_ns,1
 ccm5-lp,multicycles,3
 ccm5-lp,period_ns,1
-ccm5-lp,power_mw,35.493
-ccm5-lp,setup_slack_ns,0.022021
-ccm5-lp,synth_cells,30304
-ccm5-lp,timed_endpoints,30690
-ccm5-lp,wire_length_um,281736
+ccm5-lp,power_mw,35.477
+ccm5-lp,setup_slack_ns,0.033009
+ccm5-lp,synth_cells,30279
+ccm5-lp,timed_endpoints,30718
+ccm5-lp,wire_length_um,277734
 ccm8k,bench_cycles,9311
 ccm8k,bench_latency_cycles,17
 ccm8k,bench_rate_pct,100
@@ -118,17 +118,17 @@ ccm8k-eco,bench_stream_end_ns,7712.2
 ccm8k-eco,cell_area_um2,8426.47
 ccm8k-eco,core_area_um2,34113
 ccm8k-eco,die_area_um2,35753
-ccm8k-eco,excepted_endpoints,38
-ccm8k-eco,exceptions,11
-ccm8k-eco,hold_slack_ns,0.009755
+ccm8k-eco,excepted_endpoints,70
+ccm8k-eco,exceptions,13
+ccm8k-eco,hold_slack_ns,0.009754
 ccm8k-eco,max_delays_ns,0.833
 ccm8k-eco,multicycles,3
 ccm8k-eco,period_ns,0.833
-ccm8k-eco,power_mw,41.2557
-ccm8k-eco,setup_slack_ns,0.042933
-ccm8k-eco,synth_cells,44210
+ccm8k-eco,power_mw,41.2562
+ccm8k-eco,setup_slack_ns,0.019118
+ccm8k-eco,synth_cells,44195
 ccm8k-eco,timed_endpoints,43858
-ccm8k-eco,wire_length_um,357728
+ccm8k-eco,wire_length_um,357762
 ccm8k-spare,bench_cycles,9311
 ccm8k-spare,bench_latency_cycles,17
 ccm8k-spare,bench_rate_pct,100

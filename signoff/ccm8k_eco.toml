@@ -128,8 +128,8 @@ max = 0
 # The 29 new nets of the spares' outputs, 30 release 1.3 nets that gain a spare input or lose a load (the matrix,
 # clip, write decode and read path nets of CLIPPED, the three valids, and the QN nets of write_ready and read_ready
 # with write_ready itself), the 11 tie nets of the clusters used and the 3 revision nets make 73. In the run that
-# built the release the router rewired 71 of them and moved 3 neighbours, and 6 more leave room for another draw of
-# neighbours.
+# built the release the router rewired 71 of them and moved 3 neighbours, which sign-off counts as 76 nets with other
+# wiring, and 4 more leave room for another draw of neighbours.
 [[goal]]
 figure = "nets_rerouted"
 max = 80
