@@ -107,3 +107,4 @@ ccm-lp-valids-3,2026-12-24 01:00,make ccm-lp-final ccm-lp-fanout (work tree),ccm
 ccm5-lp-valids-3,2026-12-24 01:06,make ccm5-lp-final ccm5-lp-fanout (work tree),ccm5 1.2 with lp/axi_valids.patch and lp/port_fanout.patch,5,routed and final timing (register fanout passed),30279,,33.0,0.0,10.1,0,0,withdrawn.rst
 chip-timing-valids-1,2026-12-24 01:14,make chip-timing on views/1.2 (ccm and ccm5) and views/ccm8k_1_4 at 833 ps,the committed 1.2 and 1.4 models,9 and 5,chip timing trial (1.2 both passed; 1.4 failed input setup at SS by 151.8 ps on s_axil_awvalid),,,,,,,,withdrawn.rst
 signoff-13,2026-12-24 01:15,make signoff SIGNOFF_ARGS=--record (one clean clone of 366ff19; empty HOME; no update during the run),releases 1.0 1.1 1.2 1.3 and 1.4 and derivative ccm5 and speed grade ccm8k,9 and 5,GDS and full sign-off of eight levels (six SIGNOFF PASS with ccm-lp and ccm5-lp on new layouts; ccm8k-spare and ccm8k-eco SIGNOFF OPEN each on its pending equivalence item; every own script passed but the 1.4 chip timing trial on its pending row; 97 min),42640 / 42473 / 30028 / 30279 / 42654 / 44139 / 44190 / 44195,7713 / 7746 / 5708 / 5667 / 7785 / 8223 / 8426 / 8426,33.8 / 33.8 / 46.1 / 33.0 / 45.1 / 42.4 / 43.3 / 19.1,0.0,10.1 / 10.1 / 10.2 / 10.1 / 10.0 / 10.2 / 9.8 / 9.8,0,0 outside stock classes,withdrawn.rst
+ci-11,2026-12-24 03:05,bash .ci/run (clean clone of 366ff19; empty HOME),eight levels,9 and 5,35 CI steps in five lanes (35 passed; no step run twice; 13 min 50 s),,,,,,,,withdrawn.rst

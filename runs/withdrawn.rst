@@ -251,6 +251,10 @@ the ``CLIPPED`` bench failed on the RTL as the mutation check reads it (section
 The 1.2 levels' own fanout counts failed after that first run, which led to
 the port fanout patch.
 
+CI on a clean clone of 366ff19 with an empty ``HOME`` (run ``ci-11``) passed
+its 35 steps, the premise bench and the bench before the change among them, in
+13 min 50 s.
+
 Chip timing trial
 -----------------
 
